@@ -61,3 +61,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_re_per_kcycle"
 min = 2980
+
+[[goal]]
+figure = "die_area_um2"
+min = 61600
+max = 64100
