@@ -308,8 +308,70 @@ the west partitions' LLRs cross the central channel, and each lane has one
 register stage on the RE path and one on the LLR path in the top.
 
 Partitions route to M6 and have their supply pins on M6 straps. The top
-routes signals up to M7 and carries its grid on M7 to M9, fed from bumps on
-a 50 um pitch with VDD and VSS alternating.
+routes signals up to M7 and carries its grid on M7 to M9.
+
+Bumps and power grid
+--------------------
+
+The block is fed from one bump array at 50 um pitch. The floorplan places
+one bump in each 50 um square that the die holds, rounded, so the
+316.9 x 198.2 um die carries 6 x 4 bumps, centred, with the first at
+(33.4, 24.1) um and nearest centres 50 um apart. VDD and VSS alternate as a
+checkerboard (VDD where row plus column is even), so each rail has 12 bumps
+and neither loses a row. Same-rail bumps then sit 70.7 um apart on the
+diagonal, and each serves about 5,000 um2 of the die. The pads are 16 um
+square. The floorplan writes the array and, for the sign-off drop
+analysis, feed points at 4 um steps along every M9 strap of the bump's net
+under its pad. The floorplan check fails on any two bumps closer than the
+pitch, on neighbours of one rail and on a feed point under no pad of its
+net.
+
+We size the grid from the current that it carries. The workload power is
+111.1 mW at TT (run record R06), so one rail carries 159 mA at workload and
+198 mA at 1.25 times that. Each bump carries 16.5 mA at 1.25 times full
+load, and each partition 32.5 mA (18.2 mW at workload). In shift, a
+partition's own window is the largest load on its pins. The propagated
+bound of run record R05 was 33.5 mW at SS (53 mA), and the pins are sized
+for that bound.
+
+The top's share of the drop at 1.25 times full load is 2.25% (15.8 mV of
+0.7 V), which we split by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - share
+     - layers
+   * - bump to the point above the load
+     - 0.75%
+     - M9, M8 and the V8 arrays
+   * - down to the partitions' pins and the top's M6
+     - 0.5%
+     - M7, V6 and V7
+   * - the top's own cells
+     - 1.0%
+     - M1 to M6
+
+M8 and M9 carry no signals. Current spreads from a bump over M9 in y and
+over M8 in x, so each direction sees one layer at 0.401 ohm a square
+divided by its coverage c for the rail. For a disk of the same area as a
+bump's share (radius 40 um), fed over a pad of 9 um equivalent radius and
+loaded evenly, the drop is I Rs / 2 pi (ln(40/9) - 1/2), or 0.158 I Rs.
+With 16.5 mA and 5.25 mV this needs Rs at most 2.0 ohm a square, so c at
+least 20%. We use 1.6 um straps (the deck allows 2 um at most) at a pitch
+of 5.4 um for each rail, VDD and VSS 2.7 um apart with 1.1 um between them
+(the wide-metal spacing is 1 um). That is 30% for each rail, 1.34 ohm a
+square and about 3.5 mV (0.5%), which leaves room for the partitions,
+whose load density is 1.5 times the die's mean. The V8 arrays are capped
+at 4 x 4 cuts at each of about 2,100 crossings a rail.
+
+M7 keeps 0.544 um straps at 10.8 um for each rail, because the top routes
+signals on it. Current enters each M7 strap from an M8 strap every 5.4 um,
+so it runs at most 2.7 um along M7 before it leaves on M6. Each partition's
+M6 supply straps (14 a rail) are crossed by 9 M7 straps of each rail, so
+each partition has 126 connections a rail, each a V6 array of 28 cuts at
+8.2 ohm. At the 53 mA shift bound this drops 0.1 mV.
 
 Clocks and modes
 ----------------
@@ -408,6 +470,23 @@ lie within 5% of each other over the whole block. The partition's scan
 ports are declared in its RTL (outputs tied low until stitching), and the
 top's ``scan_in`` and ``scan_out`` buses carry the partitions' chains and
 its own. No chain ends on a synchronizer's first stage.
+
+Each SRAM wrapper holds its macro's chip enable low while ``scan_en`` is
+high. The enables follow functional flops, so without this any of the
+twelve macros could read or write in every shift cycle (2.0 mW of a
+partition's shift window in run record R05). In capture the macros work as
+in function.
+
+The shift-window power comes from a gate-level simulation of shift on the
+routed netlists with the chains stitched, in shift mode on the five scan
+clocks. It runs once with every chain loaded with an alternating pattern,
+so that every flop toggles in each shift cycle, and once for each of three
+random fills. The toggles of every net are counted in the 2 ns window of
+each shift edge (the top's from 0 to 2 ns of the 10 ns period, P0's from 2
+to 4 ns and so on), and each window's power is the energy switched in it
+over 2 ns. In each window the worst pattern sets the figure. The figure
+that propagates an activity of 1.0 from every flop through the logic is
+kept as a bound, since it treats correlated inputs as independent.
 
 Budgets
 -------

@@ -47,15 +47,15 @@ set clock_pin clk                       ;# middle of the bottom edge
 set tap_distance 25
 
 # POWER
-# VDD and VSS bumps alternate on a 50 um pitch. Each rail's M9 straps lie
-# under its own bumps.
+# One bump array at 50 um pitch, VDD and VSS alternating. M8 and M9 hold a
+# mesh of both rails, 30% of each layer for each rail.
 set m5_strap_pitch 5.4                  ;# um
 set grid_top M9
 set bump_pitch 50.0
 set bump_size 16.0
-set m9_group 3                          ;# straps under each bump
-set m8_group 2
-set group_pitch 5.4                     ;# um, the closest that the grid builder keeps
+set bump_feed_step 4.0                  ;# um between feed points along a strap
+set mesh_width 1.6                      ;# um, under the deck's 2 um limit
+set mesh_pitch 5.4                      ;# um, one strap of each rail
 
 # ROUTING
 set signal_layers M2-M7

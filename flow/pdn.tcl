@@ -19,26 +19,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # UPPER MESH
-# M9 straps lie under the bumps, VDD at the bump columns and VSS half a
-# pitch on. Vias from M6 to M7 and from M8 to M9 take wider cut pitches, because
-# the default arrays break the V6 spacing and the M9 wire rules of the deck.
-# The deck allows M8 and M9 no wider than 2 um, so each bump feeds a group of
-# straps under its pad, and M8 runs in groups too: single 1.6 um straps
-# dropped 4.5% from the bumps.
+# M8 and M9 carry no signals, so they form a fine mesh of both rails over the
+# whole die, one VDD and one VSS strap to each mesh pitch. The specification
+# sizes it from the current of each bump. Vias from M6 to M7 and from M8 to
+# M9 take wider cut pitches, because the default arrays break the V6 spacing
+# and the M9 wire rules of the deck, and the M8 to M9 arrays are capped at
+# four by four cuts, which is far below the mesh's own resistance.
 if {$grid_top eq "M9"} {
-  set bump_offset [expr {$bump_pitch / 2}]
+  set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-  for {set strap 0} {$strap < $m8_group} {incr strap} {
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 \
-      -offset [expr {6.0 + $strap * $group_pitch}]
-  }
-  for {set strap 0} {$strap < $m9_group} {incr strap} {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
-      -offset [expr {$bump_offset + ($strap - ($m9_group - 1) / 2.0) * $group_pitch}] -starts_with POWER
-  }
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 }
 
 # MACROS
@@ -58,30 +52,57 @@ foreach block $blocks {
 pdngen
 
 # BUMPS
-# Each rail's bumps sit on its own M9 straps, 50 um apart along them, VSS
-# rows shifted half a pitch. A bump feeds its strap over the width of its
-# pad, so the list gives three points along the strap for each, kept on the
-# strap as pdngen trimmed it.
+# One array at the bump pitch over the die, one bump to each pitch square
+# that the die holds (rounded), centred. VDD takes the bumps whose row and
+# column add up to an even number, so the rails alternate as a checkerboard.
+# A bump feeds each M9 strap of its net whose centre lies under its pad, at
+# points along the strap. The array and the feed points go to two lists.
 if {$grid_top eq "M9"} {
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-  set channel [open $build_dir/bumps.txt w]
-  puts $channel "net layer x y"
-  foreach {net shift} {VDD 0.0 VSS 0.5} {
+  set columns [expr {int(round($die_width / $bump_pitch))}]
+  set rows [expr {int(round($die_height / $bump_pitch))}]
+  set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+  set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+  set half [expr {$bump_size / 2}]
+
+  set straps {VDD {} VSS {}}
+  foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
       foreach strap [$swire getWires] {
         if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M9"} continue
-        set x [expr {([$strap xMin] + [$strap xMax]) / 2.0 / $dbu}]
-        set low [expr {double([$strap yMin]) / $dbu}]
-        set high [expr {double([$strap yMax]) / $dbu}]
-        for {set y [expr {$core_y + $bump_offset + $shift * $bump_pitch}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
-          foreach along [list [expr {-$bump_size / 2}] 0.0 [expr {$bump_size / 2}]] {
-            puts $channel [format "%s M9 %.3f %.3f" $net $x [expr {min(max($y + $along, $low), $high)}]]
-          }
-        }
+        dict lappend straps $net [list [expr {([$strap xMin] + [$strap xMax]) / 2.0 / $dbu}] \
+          [expr {double([$strap yMin]) / $dbu}] [expr {double([$strap yMax]) / $dbu}]]
       }
     }
   }
-  close $channel
+
+  set array [open $build_dir/bump_array.txt w]
+  puts $array "bump net x y size"
+  set feeds [open $build_dir/bumps.txt w]
+  puts $feeds "net layer x y"
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      set x [expr {$first_x + $column * $bump_pitch}]
+      set y [expr {$first_y + $row * $bump_pitch}]
+      set name [format "%s%d" [string index ABCDEFGHJK $row] [expr {$column + 1}]]
+      puts $array [format "%s %s %.3f %.3f %.1f" $name $net $x $y $bump_size]
+      set fed 0
+      foreach strap [dict get $straps $net] {
+        lassign $strap strap_x low high
+        if {abs($strap_x - $x) > $half} continue
+        for {set along [expr {-$half + $bump_feed_step / 2}]} {$along < $half} {set along [expr {$along + $bump_feed_step}]} {
+          set feed_y [expr {$y + $along}]
+          if {$feed_y < $low || $feed_y > $high} continue
+          puts $feeds [format "%s M9 %.3f %.3f" $net $strap_x $feed_y]
+          incr fed
+        }
+      }
+      if {!$fed} { error "bump $name ($net) at $x $y has no $net strap under its pad" }
+    }
+  }
+  close $array
+  close $feeds
+  puts "bumps: $columns x $rows at $bump_pitch um, first at [format %.2f,%.2f $first_x $first_y]"
 }

@@ -284,6 +284,66 @@ if {[catch {
     [expr {[llength $apart] ? "pins or shapes cut off the grid of [join $apart {, }]" : \
            [llength $supply_nets] ? "[join $supply_nets {, }] reach every supply pin in metal" : "no supply net"}]
 
+  # BUMPS
+  # Every two bumps keep the bump pitch, every pad lies on the die, nearest
+  # neighbours carry different rails, and each feed point lies under a pad
+  # of its own net.
+  if {$level eq "chest"} {
+    set array_file [expr {[info exists ::env(BUMP_ARRAY)] ? $::env(BUMP_ARRAY) : "$build_dir/bump_array.txt"}]
+    set feed_file [expr {[info exists ::env(BUMP_FEEDS)] ? $::env(BUMP_FEEDS) : "$build_dir/bumps.txt"}]
+    set bumps {}
+    set channel [open $array_file]
+    if {[gets $channel] ne "bump net x y size"} { error "$array_file has no header line" }
+    while {[gets $channel line] >= 0} {
+      if {[llength $line] != 5 || [lindex $line 1] ni {VDD VSS}} { error "$array_file: cannot read '$line'" }
+      lappend bumps [lrange $line 1 end]
+    }
+    close $channel
+    set closest 1e9
+    set same_rail {}
+    set off_die {}
+    foreach bump $bumps {
+      lassign $bump net x y size
+      set half [expr {$size / 2}]
+      if {$x - $half < $die_x0 || $x + $half > $die_x1 || $y - $half < $die_y0 || $y + $half > $die_y1} {
+        lappend off_die "$net at $x,$y"
+      }
+    }
+    for {set first 0} {$first < [llength $bumps]} {incr first} {
+      lassign [lindex $bumps $first] net x y
+      foreach other [lrange $bumps [expr {$first + 1}] end] {
+        lassign $other other_net other_x other_y
+        set distance [expr {hypot($x - $other_x, $y - $other_y)}]
+        set closest [expr {min($closest, $distance)}]
+        if {$distance < 1.01 * $bump_pitch && $net eq $other_net} { lappend same_rail "$x,$y and $other_x,$other_y" }
+      }
+    }
+    set counts [dict create VDD 0 VSS 0]
+    foreach bump $bumps { dict incr counts [lindex $bump 0] }
+    verdict bump_pitch [expr {[llength $bumps] > 1 && $closest >= $bump_pitch - 0.001 && ![llength $off_die]}] \
+      [format "%d bumps, nearest centres %.1f um apart (at least %.0f)%s" [llength $bumps] $closest $bump_pitch \
+         [expr {[llength $off_die] ? ", off the die: [join $off_die {; }]" : ""}]]
+    verdict bump_rails [expr {![llength $same_rail] && abs([dict get $counts VDD] - [dict get $counts VSS]) <= 1}] \
+      "[dict get $counts VDD] VDD and [dict get $counts VSS] VSS[expr {[llength $same_rail] ? ", neighbours on one rail: [join [lrange $same_rail 0 3] {; }]" : ", neighbours alternate"}]"
+    set stray {}
+    set feeds 0
+    set channel [open $feed_file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign $line net layer x y
+      incr feeds
+      set under 0
+      foreach bump $bumps {
+        lassign $bump bump_net bump_x bump_y size
+        if {$bump_net eq $net && abs($x - $bump_x) <= $size / 2 && abs($y - $bump_y) <= $size / 2} { set under 1; break }
+      }
+      if {!$under} { lappend stray "$net $x,$y" }
+    }
+    close $channel
+    verdict bump_feeds [expr {$feeds > 0 && ![llength $stray]}] \
+      "$feeds feed points[expr {[llength $stray] ? ", [llength $stray] under no pad of their net, such as [lindex $stray 0]" : ", each under a pad of its net"}]"
+  }
+
   # SCAN CHAINS
   set flops {}
   foreach cell $cells {
