@@ -341,41 +341,143 @@ fixed latency.
 Where requests meet
 -------------------
 
+Each row gives two requests that can meet on one address, register or
+resource, and what the block does. Where the outcome depends on a clock
+crossing or on internal timing, the row says that the order is free and
+gives the window in which either outcome may occur. Cycles are ``clk``
+cycles unless stated otherwise.
+
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - requests
      - outcome
+   * - skew buffer read and write in one cycle
+     - The read goes first, and the word waits in the write queue of four
+       words. A word is read only after its write has reached the memory, so
+       a read never meets its own word in the queue.
+   * - RE issue and credit return in one cycle, with no credit left
+     - The returning credit is used in the same cycle, so the slot issues.
+       The merge returns one credit for every LLR word that leaves its FIFO.
+   * - release of a carrier and its slot in one cycle
+     - The carrier issues from its next slot, ten cycles later.
+   * - high watermark and release of the oldest symbol
+     - The watermark wins. Every waiting carrier is released and the
+       partition's overflow bit in ``STATUS`` is set.
+   * - LLR word into a merge FIFO and a pop in one cycle
+     - Both take place. A word that enters an empty FIFO leaves one cycle
+       later at the earliest.
+   * - ``llr_ready`` low and traffic
+     - REs stop at the slot, samples stop at ``smp_ready``, and nothing is
+       lost.
    * - estimate beat and a running reseed copy of any carrier of the
        partition
-     - the beat waits (``est_ready`` low) until the copy ends
-   * - estimate commit and the symbol's first RE of that carrier
-     - a commit at ``dmrs`` 512 or more cycles before the first RE of the
-       symbol is accepted at ``smp`` is used from that symbol; a commit
-       after the symbol's first LLR has left ``llr`` is used from the next
-       symbol; in between either may happen
-   * - two estimates for one carrier before a symbol
-     - the newest complete one is used; pair 0 of a new one withdraws the
-       older pending one
-   * - write-back and prefetch on the tracked store
-     - write-back first; a prefetch never reads an entry whose write-back
-       is queued, because they are at least one symbol apart
-   * - copy write and write-back on the tracked store
-     - the copy starts when the write-back queue is empty, and later
-       write-backs of that carrier's old symbol are dropped
+     - The beat waits (``est_ready`` low) until the copy ends. The top holds
+       one beat at a time, so ``dmrs_ready`` stays low for every partition
+       meanwhile. A copy takes about 33 cycles, and eight back to back take
+       about 270.
    * - estimate write and copy read on the channel store
-     - cannot meet, since beats wait during a copy
-   * - skew buffer write and read
-     - read first; up to four words wait in the write queue
+     - The copy reads first. Only a beat that the partition took in the
+       cycle the copy started can be waiting, and its two writes follow the
+       copy's last read.
+   * - estimate beat for a partition whose clock is gated
+     - The beat waits in the top until the partition's clock enable rises,
+       one or two cycles later.
+   * - beats of different carriers of one partition
+     - The order is free. Each carrier's sequence is checked on its own, so
+       sequences may interleave.
+   * - commit of an estimate and pair 0 of a new one for the same carrier,
+       in one cycle
+     - Pair 0 is the newer. The committed estimate is withdrawn and never
+       used.
+   * - two estimates for one carrier before a symbol
+     - The newest complete one is used. Pair 0 of a new one withdraws the
+       older pending one.
+   * - estimate commit and the symbol's first RE of that carrier
+     - A commit at ``dmrs`` 512 or more cycles before the symbol's first RE
+       is accepted at ``smp`` is used from that symbol. A commit after the
+       symbol's first LLR has left ``llr`` is used from the next symbol. In
+       between the order is free.
+   * - reseed copy and the symbol's first RE of that carrier
+     - If the RE enters the partition before the copy's group-0 entry has
+       been written to the prefetch register, or in the same cycle, the copy
+       is abandoned before it writes. The estimate stays pending and reseeds
+       the next symbol. An RE one cycle later finds the copy landed and the
+       symbol is reseeded.
+   * - reseed copies of several carriers
+     - One copy runs at a time, the lowest carrier number first. A copy
+       starts only while no write-back is queued.
+   * - copy write, write-back and prefetch on the tracked store
+     - Copy writes go first, then write-backs, then prefetches. Every
+       prefetch waits while a copy reads or writes, so a prefetch after a
+       copy reads the copied entries. Write-backs wait while a copy writes.
+   * - write-back and prefetch on the tracked store
+     - The write-back goes first. The old channel waits in the carrier's
+       prefetch register until it is written back, so the carrier's next
+       prefetch cannot land over it. A prefetch of group ``g+1`` never reads
+       an entry whose write-back is queued, because that group was last
+       written back a symbol earlier.
+   * - copy write and write-back of the copied carrier
+     - The copy starts when the write-back queue is empty, and the
+       write-back of the old symbol's group 30 is dropped.
+   * - prefetch delayed by copies and the group change that needs it
+     - Cannot meet. Eight copies and the queued write-backs take under 300
+       cycles, and the shortest group (group 30, 36 REs) lasts at least 360.
+       The partition asserts that no request of a carrier is left at its
+       group change.
+   * - channel update of an RE and the next RE of the same carrier
+     - Cannot meet. The update is written at stage 7 and REs of one carrier
+       are at least ten cycles apart, which the partition asserts.
    * - ring write and apply in progress
-     - the write is refused
+     - The write is refused, a second write of ``APPLY`` included. Reads
+       return the held values, and ``CONTROL.APPLY`` reads 1.
+   * - apply and a recent write to a threshold or Doppler register
+     - The request waits until the step map has swept all 32 carriers after
+       the last such write (32 ``ring_clk`` cycles), so the shadows take the
+       new step codes.
    * - apply and traffic
-     - the shadows change between two REs of the partition; an enable
-       takes effect at the carrier's next first-RE flag, other fields at
-       the next RE
-   * - ``llr_ready`` low and traffic
-     - REs stop at the slot, samples stop at ``smp_ready``; nothing is lost
+     - The shadows change in one cycle, between two REs of each partition.
+       Each RE uses the step code and LLR shift that were in force when it
+       entered the partition. A changed enable acts in the skew buffer at the
+       carrier's next first-RE flag.
+   * - apply that raises a carrier's enable while REs of that carrier still
+       flow
+     - The carrier is unseeded from the next cycle, so it gives zero LLRs
+       until an estimate reseeds it. This happens only where the enable was
+       lowered by an earlier apply while the carrier's symbol was still
+       being admitted. An estimate pending for the carrier is kept.
+   * - apply and a first-RE flag of the same carrier
+     - The enable in force in the cycle after the flagged RE is taken at
+       ``smp`` decides. The order against the port is free, because the
+       apply crosses from ``ring_clk``.
+   * - ``CLEAR`` and a new overflow in one cycle
+     - The overflow is kept, so the bit reads 1 after the apply.
+   * - ``STATUS`` read and a new overflow
+     - The order is free. The read shows the status of the last status
+       transfer, at most a few ring cycles old.
    * - core reset and traffic
-     - REs and estimates in the block are dropped; the ports refuse
-       transfers from one cycle before the reset takes effect until after
-       it ends
+     - REs, LLRs and estimates in the block are dropped, among them a
+       partial estimate sequence. ``smp_ready`` and ``dmrs_ready`` fall one
+       cycle before the reset takes effect and rise after it ends.
+       ``llr_valid`` falls at the first edge of the reset, also when the
+       offered beat was not taken.
+   * - core reset and an apply
+     - An apply that is pending when the reset begins completes after the
+       reset ends, with the held values, and ``APPLY`` reads 1 until then.
+       An apply that completed before the reset is lost with the cleared
+       shadows and must be repeated. Where the reset meets the acknowledge,
+       either outcome may occur, and the shadows are never partly loaded.
+   * - ring reset and an apply
+     - The request falls. The shadows keep the set that the core loaded
+       before the reset, or their earlier values if it loaded none. They
+       never hold a mix. The ring registers return to their reset values.
+   * - ring reset and ring traffic
+     - Bytes that arrive while the node is in reset are dropped and not
+       forwarded. A packet whose bytes straddle the end of the reset is
+       misframed up to the next idle cycle and can be taken as another
+       command. The previous node must send no packet from the assertion of
+       ``ring_rst_n`` until three ``ring_clk`` cycles after its release.
+   * - either reset and ``test_mode``
+     - While ``test_mode`` is 1 the reset synchronizers hold their outputs
+       inactive, so a reset asserted then acts only once ``test_mode`` is 0.
