@@ -1,9 +1,203 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``chest`` in the
-accelerator. The ports, registers and ordering rules are in the interface
-document (*Helvite-CHEST interface*).
+``chest`` is a hardened ASAP7 block that tracks the uplink channel of 32
+carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
+in a 2x2 array, with the top's own logic in strips round them: the skew
+buffers on the west side, the LLR merge on the east side, the estimate
+router on the north side and the ring, clocking and test logic on the south
+side. The die is about 317 x 198 um (62,798 um2 in R06) and holds 125,385
+placed standard cells (R04) and twelve memories, four 256x128 in the west
+column and two 256x64 in each partition.
+
+We give here what a chip team needs to place the block, feed it and test
+it. Port meanings and registers are in *Helvite-CHEST interface*, and the
+outcome of every meeting of requests in its section *Where requests meet*.
+The arithmetic and the derivation of the sizes are in *Helvite-CHEST
+specification*. Figures name the run record they come from. Timing and power that pass through the memories rest on
+their typical-only Liberty views, so they are marked as estimates.
+
+Ports and budgets
+-----------------
+
+Pins are placed on M4 and M5. The sample and LLR pins are grouped by lane
+and face the lane's partition row, lanes 2, 0, 1 and 3 from north to south.
+The clock pin sits in the middle of the south edge.
+
+The budgets give the time outside the block, as input and output delay on
+every port of an interface, counted from the mean arrival of the port's
+clock at the block's registers. The chip's registers that face a port must
+therefore be clocked in step with that arrival, which the Liberty views
+give as the insertion delay. Every minimum delay is 0, so hold is checked
+against an outside path of zero delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 16 28
+
+   * - edge
+     - ports
+     - clock
+     - outside budget
+     - notes
+   * - west
+     - ``smp_*``
+     - ``clk``
+     - 400 ps
+     - taken into each skew buffer's lane register
+   * - north
+     - ``dmrs_*``
+     - ``clk``
+     - 450 ps
+     - taken into the router's beat register
+   * - east
+     - ``llr_*``
+     - ``clk``
+     - 500 ps
+     - driven from the merge's output registers
+   * - south
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     -
+   * - south
+     - ``scan_in``, ``scan_out``
+     - the chain's scan clock
+     - 3.5 ns
+     - 35% of the scan period, counted from the partition's clock pin for
+       partition chains
+   * - south
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous
+     - bounded inside the block to one core period to the first
+       synchronizer stage
+   * - south
+     - ``test_mode``, ``scan_en``
+     - none
+     - static
+     - timed as constants in every mode
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every clock
+input by a ``BUFx4_ASAP7_75t_R``. Every output is timed with a load of
+4 fF. The chip must drive at least that strongly and load no more.
+
+The constraints carry 30 ps of setup and 8 ps of hold uncertainty on every
+clock, which must cover the jitter of the chip's clocks, and a 5% OCV
+derate on cells and wires (10% on the memories).
+
+.. list-table:: Timing results (estimates)
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - top, its partitions by their views
+     - setup +45.2 ps (func SS), hold +7.1 ps (shift and capture FF)
+     - R06
+   * - partition
+     - setup +29.1 ps (func SS), hold +8.1 ps (FF)
+     - R02
+   * - flat across the hierarchy
+     - setup +21.4 ps (func SS), hold +2.1 ps (func FF)
+     - R04
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - waveform
+     - used in
+     - drives
+   * - ``clk``
+     - 983.04 MHz (1017.25 ps)
+     - rises at 0
+     - func
+     - the top's core logic and all four partitions
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - rises at 0
+     - func
+     - the register ring and the step map
+   * - ``scan_clk_top``
+     - 100 MHz
+     - rises at 0 ns
+     - shift, capture
+     - the top's core flops and the ring's flops
+   * - ``scan_clk_part0`` to ``scan_clk_part3``
+     - 100 MHz
+     - rises at 2, 4, 6 and 8 ns
+     - shift, capture
+     - partition 0 to 3
+
+All clocks have a 50% duty cycle. The scan clocks share one period, and
+each partition's edge must follow the previous clock's by 2 ns, with the
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.741 ns
+apart at the flops (top to P0 at SS, R04), against the required 1.6 ns.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` and ``ring_clk``
+   * - shift
+     - 1
+     - 1
+     - the five scan clocks, every clock gate open
+   * - capture
+     - 1
+     - 0
+     - the five scan clocks, clock gates working normally
+
+``test_mode`` switches the clock selects of the top, which are plain logic
+cells and can pass a short pulse while they switch. It must therefore
+change only while every clock is stopped. The block gates the clock of
+each partition and of its own logic when there is no traffic, and opens the
+gates for a reset or an apply, so ``clk`` and ``ring_clk`` must keep running
+for either to take effect.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - 64 ``clk`` cycles
+     - skew buffers, pipelines, merge FIFOs and credits, shadows, status,
+       seeding and pending estimates
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles
+     - ring registers and any apply in progress
+
+Both are low-active and asynchronous to every clock. Each passes a
+two-stage synchronizer on the ungated clock of its domain, and every flop
+behind it resets synchronously, so the domain's clock must run while the
+reset is low. Both may be asserted at any time and in any order. While
+``test_mode`` is 1 the synchronizers hold both resets inactive.
+
+The readies fall one cycle before the core enters reset and rise after it
+has left it. ``llr_valid`` falls at the first edge of a core reset, also
+when the offered beat was not taken, so the decoder must not count an
+offered beat as delivered. The ring's previous node must send no packet
+from the assertion of ``ring_rst_n`` until three ``ring_clk`` cycles after
+its release, because a packet cut by the reset is misframed.
 
 Bring-up
 --------
@@ -11,7 +205,7 @@ Bring-up
 - Start both clocks, hold ``rst_n`` low for at least 64 ``clk`` cycles and
   ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, in any order.
 - Over the ring, write ``LLR_SHIFT``, the step thresholds, the Doppler
-  values and the carrier enables, then write ``CONTROL`` = 1 and poll it
+  values and the carrier enables. Then write ``CONTROL`` = 1 and poll it
   until it reads 0.
 - Send a complete estimate (pairs 0 to 15) for every enabled carrier at
   least 512 core cycles before the carrier's first symbol. A carrier
@@ -19,31 +213,238 @@ Bring-up
 - Start the samples. Each carrier's first symbol begins at its first-RE
   flag, and REs before it are dropped.
 
-After a core reset alone the shadows are cleared, so the apply must be
-repeated. After a ring reset alone the ring registers return to their reset
-values while the core runs on with its shadows.
+A core reset clears the shadows (``LLR_SHIFT`` included) while the ring
+registers keep their values, so the apply must be repeated after it. A ring
+reset alone returns the ring registers to their reset values, while the
+core runs on with its shadows.
 
 Rates and back-pressure
 -----------------------
 
-- Full load is 2.986 REs a cycle over the four lanes. A lane takes one RE
-  a cycle into the skew buffer but issues at most 0.8, so the sender must
-  honour ``smp_ready``.
-- The decoder may stall ``llr_ready`` for any time. The block stalls the
-  samples behind it and loses nothing.
-- Estimates share one 128-bit stream. A partition holds the stream for
-  about 35 cycles while it copies a carrier's estimate at a reseed.
+- Full load is 2.986 REs a cycle over the four lanes (R02). A lane takes
+  one RE a cycle into its skew buffer but issues at most 0.8, so the sender
+  must honour ``smp_ready``. The ready is common to all lanes, so one full
+  lane holds the others.
+- Every enabled carrier must carry samples. An enabled carrier without them
+  holds back the release of the others in its partition until a FIFO
+  reaches the high watermark, which sets the partition's overflow bit in
+  ``STATUS``. Carriers without traffic should be disabled.
+- The decoder may hold ``llr_ready`` low for any time. The block then stalls
+  the samples and loses nothing.
+- Estimates share one 128-bit stream and the top holds one beat at a time,
+  so a beat can be taken at most every second cycle and a 16-beat estimate
+  takes at least 32 cycles. A reseed copy stops the stream for about 33
+  cycles, and a partition that reseeds all eight carriers at once stops it
+  for about 270.
 
-Clocks, test and power
+Scan
+----
+
+The block has 67 chains of 352 to 356 flops (R04). ``scan_in`` and
+``scan_out`` are 67 bits wide, with their pins on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - clock in shift and capture
+     - lockup latches
+   * - partition ``p``, 8 chains
+     - ``8p`` to ``8p+7``
+     - ``scan_clk_part<p>``
+     - none
+   * - top, 35 chains
+     - 32 to 66
+     - ``scan_clk_top``
+     - one in each chain that passes from the ring's flops to the core's,
+       5 in all (R03)
+
+The ring's flops take ``scan_clk_top`` in the test modes over a tree of
+their own. They lie between two halves of core flops in their chains, so no
+scan port meets them, and the lockup latch on the ring's clock holds the
+data for half a cycle where the chain returns to the core's flops.
+
+The scan flops have only an inverting output, so a chain inverts its data
+once per flop, and the pattern generator must take each chain's parity from
+its length. No chain ends on the first stage of a synchronizer.
+
+``scan_en`` and ``test_mode`` are timed as constants in every mode.
+``scan_en`` must therefore change only while the scan clocks are stopped,
+and be settled at least one scan period (10 ns) before the next edge. A
+load of the longest chain takes 356 shift cycles, or 3.56 us at 100 MHz.
+After a test, return ``test_mode`` to 0 with the clocks stopped, then reset
+both domains and repeat the apply, because scan leaves every register in an
+arbitrary state.
+
+Power
+-----
+
+The block is fed from one bump array on a 50 um pitch, centred on the die,
+with VDD and VSS alternating as a checkerboard. The bump list in the views
+gives each bump's net and position. The grid uses these layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - straps
+   * - partition
+     - M1, M2
+     - rails along the cell rows
+   * - partition
+     - M5, M6
+     - M5 at a 2.7 um pitch, M6 at 5.4 um, the supply pins on M6
+   * - top
+     - M1, M2, M5, M6
+     - rails, and M5 and M6 at a 5.4 um pitch
+   * - top
+     - M7
+     - 0.544 um at a 10.8 um pitch, over the partitions' M6 pins
+   * - top
+     - M8, M9
+     - 1.6 um straps in groups 5.4 um apart, two on M8 at a 25 um pitch and
+       three on M9 under each bump
+
+The drop budget is split between the levels, 1.8% for the top and 0.6% for
+each partition at workload power. Drop is linear in current, so the 2.4% of
+the two levels at workload power is the 3% of the whole hierarchy at 1.25
+times full load. The shift windows have a 3% budget of their own. The
+figures below are in
+percent of the SS supply (0.63 V), with ideal supplies at the bumps, so the
+package and the chip's own distribution come on top. The hierarchy figure
+counts 2.0 mW for each memory. All of them rest on the memories' typical
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - budget
+     - power
+     - result
+     - run
+   * - top grid
+     - 1.8%
+     - workload
+     - VDD within it, VSS 2.27% (open)
+     - R03
+   * - partition grid
+     - 0.6%
+     - workload
+     - 0.25%
+     - R02
+   * - bump to cell, whole hierarchy
+     - 3%
+     - 1.25 times full load
+     - 2.30%
+     - R05
+   * - each 2 ns shift window, flat
+     - 3%
+     - energy switched in the window over its length
+     - 4.67% in the partition 3 window (open)
+     - R05
+
+.. list-table:: Power
+   :header-rows: 1
+
+   * - condition
+     - power
+     - corner
+     - run
+   * - idle (clock running, no samples or estimates), standard cells
+     - 3.003 mW
+     - SS
+     - R04
+   * - full load, standard cells
+     - 49.739 mW
+     - SS
+     - R04
+   * - workload, whole block with memories (estimate)
+     - 111.06 mW, of which 18.21 mW for each partition
+     - TT
+     - R06
+   * - shift window of ``scan_clk_top``
+     - 32.33 mW over 2.0 ns
+     - SS
+     - R05
+   * - shift window of ``scan_clk_part0``
+     - 35.98 mW over 2.0 ns
+     - SS
+     - R05
+   * - shift window of ``scan_clk_part3``
+     - 35.97 mW over 2.0 ns
+     - SS
+     - R05
+
+The shift windows count every flop of the window's clock toggling in each
+shift cycle, which is the worst case. The record does not list the windows
+of partitions 1 and 2 apart. The IR figures of R03 and R05 were taken on
+the earlier bump rows, with the VSS rows half a pitch off the VDD rows, and
+are to be repeated on the array above.
+
+Views
+-----
+
+Every view is written into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - target
+   * - GDS
+     - the routed top merged with the partitions' layout, with the
+       memories as abstracts because the kit has no layout for them
+     - ``make views``
+   * - LEF
+     - abstract of the block with its pins and blockages
+     - ``make views``
+   * - Liberty
+     - timing model at SS, TT and FF (estimates through the memories)
+     - ``make views``
+   * - netlists
+     - the routed netlist with and without physical cells
+     - ``make views``
+   * - SPEF
+     - parasitics of the routed top, one file per corner
+     - ``make views``
+   * - SDC
+     - the constraints resolved for func, shift and capture
+     - ``make views``
+   * - bumps
+     - net, layer and position of every bump
+     - ``make views``
+   * - power
+     - the shift-window, full-load and idle power used for the drop
+       checks
+     - ``make power-views``
+
+What the chip supplies
 ----------------------
 
-- ``clk`` and ``ring_clk`` are asynchronous. The five scan clocks are
-  100 MHz and must be staggered by 2 ns (top, then partitions 0 to 3).
-- In test modes ``test_mode`` is 1, and ``scan_en`` selects shift or
-  capture. Scan chains run between ``scan_in`` and ``scan_out`` bit for
-  bit.
-- The block gates the clock of each partition and of its own logic when
-  there is no traffic, and reopens it for a reset or an apply. The chip's
-  clock must keep running for a reset or an apply to take effect.
-- The block is fed from bumps on a 50 um pitch over its area, VDD and VSS
-  alternating, on M9.
+- ``clk`` at 983.04 MHz and ``ring_clk`` at 100 MHz, with jitter inside the
+  uncertainty above, and the five staggered scan clocks from the tester.
+- Both resets, as in the table above.
+- VDD and VSS at every bump, at no less than the corner's supply (0.63 V
+  at SS), because the drop figures start from ideal supplies there.
+- The real memories. The block uses the kit's placeholder macros
+  (``fakeram_256x128`` and ``fakeram_256x64``), which have no layout and
+  only a typical Liberty view. Memories of the same size and pins must
+  replace them, and the timing and power here must then be repeated.
+- A sample source that honours ``smp_ready``, an estimate source that
+  sends each carrier's pairs in order, a decoder on ``llr_*``, and the
+  neighbouring nodes of the register ring.
+
+Open items
+----------
+
+- The top's VSS drop is 2.27% against its 1.8% (R03).
+- The shift-window drop is 4.67% against 3% with every flop toggling
+  (R05). Patterns with a fill that repeats the last care bit would toggle
+  fewer flops, and the block has no gating of its own for shift.
+- The clock-pin slew at the inputs of the top's scan-clock selects is
+  81.6 ps against 60 ps at TT (R04), on the wires from the scan-clock pins.
+  The register clock pins are at 27.0 ps.
