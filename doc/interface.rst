@@ -427,8 +427,9 @@ cycles unless stated otherwise.
        The partition asserts that no request of a carrier is left at its
        group change.
    * - channel update of an RE and the next RE of the same carrier
-     - Cannot meet. The update is written at stage 7 and REs of one carrier
-       are at least ten cycles apart, which the partition asserts.
+     - Cannot meet. The updated channel is written eight cycles after its RE
+       entered, and REs of one carrier are at least ten cycles apart, which
+       the partition asserts.
    * - ring write and apply in progress
      - The write is refused, a second write of ``APPLY`` included. Reads
        return the held values, and ``CONTROL.APPLY`` reads 1.
