@@ -29,6 +29,15 @@ if {[info commands read_liberty] eq ""} {
   }
   puts "(ps; limit: every slack at least $slack_min ps)"
 
+  puts "\nWorst path of each mode and corner:"
+  foreach row $rows {
+    foreach side {setup hold} {
+      if {![dict exists $row ${side}_path]} { puts "flat-timing: no worst $side path in a row"; set status 1; continue }
+      lassign [dict get $row ${side}_path] slack start end
+      puts [format "  %-8s %-3s %-5s %8.1f  %s -> %s" [dict get $row mode] [dict get $row corner] $side $slack $start $end]
+    }
+  }
+
   puts "\nWorst paths across a partition boundary (each instance in the session logs):"
   foreach row $rows {
     foreach side {setup hold} {
@@ -131,10 +140,11 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fano
 
 # PARTITION BOUNDARIES
 # The worst path through the pins of each partition instance, into it, out
-# of it or across it to another.
+# of it or across it to another. With no instance, the worst path of all.
 proc worst_through {instance side} {
+  set through [expr {$instance eq "" ? {} : [list -through [get_pins $instance/*]]}]
   with_output_to_variable text {
-    report_checks -path_delay $side -through [get_pins $instance/*] -format summary -group_path_count 1
+    report_checks -path_delay $side {*}$through -format summary -group_path_count 1
   }
   set worst {}
   foreach line [split $text \n] {
@@ -142,6 +152,13 @@ proc worst_through {instance side} {
     if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack $start $end] }
   }
   return $worst
+}
+
+set worst_paths {}
+foreach side {max min} {
+  set worst [worst_through "" $side]
+  if {![llength $worst]} { error "no worst $side path in $mode" }
+  dict set worst_paths $side $worst
 }
 
 set crossings {}
@@ -169,6 +186,10 @@ close $paths
 set verdict [expr {$setup_wns < $slack_min || $hold_wns < $slack_min ? "FAIL" : "PASS"}]
 puts [format "flat-timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, limit %s ps: %s" \
         $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $slack_min $verdict]
+foreach side {max min} {
+  puts [format "flat-timing:   %s %s worst %s %.1f ps, %s -> %s" $mode $corner [dict get {max setup min hold} $side] \
+          {*}[dict get $worst_paths $side]]
+}
 foreach path $crossings {
   puts [format "flat-timing:   %s %s crossing %s %s %.1f ps, %s -> %s" $mode $corner {*}$path]
 }
@@ -177,6 +198,7 @@ set channel [open $directory/${mode}_${corner}.txt w]
 puts $channel [list mode $mode corner $corner setup_wns $setup_wns setup_tns $setup_tns \
                  hold_wns $hold_wns hold_tns $hold_tns \
                  crossing_setup [dict get $crossing_worst max] crossing_hold [dict get $crossing_worst min] \
+                 setup_path [dict get $worst_paths max] hold_path [dict get $worst_paths min] \
                  crossings $crossings verdict $verdict]
 close $channel
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
