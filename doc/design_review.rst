@@ -148,3 +148,132 @@ run or flow run that covers it. Bench runs are named by their plusargs.
      - Admission starts and stops only at a first-RE flag, and an enabled
        carrier becomes unseeded.
      - ``test=config``
+
+Second table: closure findings
+------------------------------
+
+A reading of the first full sign-off pass found the cases F1 to F9. The
+changes to the bump array, the grid and the shift power (F1 to F4) then
+went to one further reader, who had only the requirements and the changed
+plan. That reading ran while the first layout with the new array (R07) was
+built, and its findings V1 to V6 were applied after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - VDD and VSS feed points on two 50 um lattices offset by (25, 25) um
+       put bumps 35.4 um apart, 42 on the die, so every drop figure was
+       optimistic.
+     - serious
+     - One array at 50 um pitch, 6 x 4, centred, rails as a checkerboard.
+       The floorplan check fails on bumps closer than the pitch.
+     - R07, floorplan check
+   * - F2
+     - The upper grid was sized by trial of bump offsets; M8 and M9 held
+       about a tenth of each layer.
+     - serious
+     - The mesh is derived from the bump and partition currents and a
+       split of the drop budget by path, and holds 30% of M8 and M9 for
+       each rail.
+     - R07
+   * - F3
+     - The shift-window power propagated an activity of 1.0 from the flops
+       through the datapath, treating correlated inputs as independent.
+     - serious
+     - Activity from a gate-level shift simulation with alternating and
+       random chain fills, counted per 2 ns window. The propagated figure
+       stays as a bound.
+     - own check ``shift_ir``
+   * - F4
+     - The SRAM enables follow functional flops, so the macros could fire
+       in every shift cycle.
+     - serious
+     - Each wrapper holds its macro enable low while ``scan_en`` is high.
+     - bench assertion, own check ``shift_ir``
+   * - F5
+     - The clock pins of the top's scan-clock muxes saw 81.6 ps of slew,
+       because the muxes sat far from their ports on an unbuffered wire.
+     - serious
+     - Clock muxes and root gates are placed by query beside their ports,
+       the constraints limit the clock-path transition, and the tree is
+       built to meet it at SS.
+     - own check ``clock_slew``
+   * - F6
+     - Flat hold margins (+2.1 ps) came from layouts that had changed
+       since.
+     - moderate
+     - Flat timing runs on the final layouts, every mode at SS and FF, and
+       names the worst path of each.
+     - own check ``flat_timing``
+   * - F7
+     - Mutants survived whose behaviour the specification states: the
+       ready hold counter, the scan-clock select and the apply decode.
+     - moderate
+     - Readies checked cycle by cycle round each reset, a capture-mode run
+       on the scan clocks, the apply latency checked; a written argument
+       for mutants that no port shows.
+     - bench runs, ``mutants``
+   * - F8
+     - Figures resting on the typical-only SRAM model were not marked.
+     - minor
+     - They are marked as estimates in the README and the run records.
+     - README
+   * - F9
+     - The pending row on the cell limits was not a miss: the locked
+       figure is twice each level's planned size by design.
+     - minor
+     - The row is removed; the size table keeps planned and measured
+       counts.
+     - ``signoff/pending``
+   * - V1
+     - The disk model of the mesh gave 0.5% where a solve of the strap
+       mesh gives 1.2% to 1.6% at the die corners at 1.25 times full
+       load, over the 0.75% share that the plan gave it.
+     - serious
+     - The split gives the mesh 1.1% and M7 with its vias 0.15%, whose
+       drop is about 0.6 mV. The mesh already holds near the most that
+       the deck allows, and a seventh bump column does not fit. The
+       measured top drop stands as the proof.
+     - R07 (1.64% and 1.36% against 1.8%)
+   * - V2
+     - The shift bound was taken at SS, while the sign-off drop runs at
+       TT, where the same switching draws 0.7 / 0.63 more current.
+     - moderate
+     - The partition pins are sized for the bound at TT (59 mA).
+     - own check ``shift_ir``
+   * - V3
+     - A count in fixed windows could charge late toggles to the next
+       window, and leaves out glitches, internal power and leakage.
+     - moderate
+     - Without cell delays every toggle falls at its edge. Internal power
+       and leakage come from the power analysis of each window. Glitches
+       stay out, and the propagated bound is reported beside the count.
+     - own check ``shift_ir``
+   * - V4
+     - The path from ``scan_en`` to the macro enables is a constant in
+       every mode and is never timed, and the gate's ``scan_en`` input is
+       not observed by capture.
+     - minor
+     - ``scan_en`` must settle a shift period before capture. A stuck
+       enable gate stops every macro in function, which any functional
+       test finds. No observation flop is added.
+     - integration notes
+   * - V5
+     - The die width was given as 317.1 um and 316.9 um.
+     - minor
+     - One figure, 316.9 x 198.2 um, from the floorplan.
+     - specification
+   * - V6
+     - The strap pitch does not divide the bump pitch, so a pad could lie
+       over two or three straps of its net.
+     - minor
+     - Every pad lies over three straps of its net in the floorplan (288
+       feed points, 12 a bump). No change.
+     - R07, floorplan check

@@ -292,7 +292,7 @@ macros at 54%. The figures of the current synthesis are:
    * - item
      - size
    * - die
-     - 317.1 x 198.2 um (1.60:1)
+     - 316.9 x 198.2 um (1.60:1, 62,800 um2)
    * - partition
      - 97.4 x 76.1 um
    * - west column
@@ -327,15 +327,16 @@ pitch, on neighbours of one rail and on a feed point under no pad of its
 net.
 
 We size the grid from the current that it carries. The workload power is
-111.1 mW at TT (run record R06), so one rail carries 159 mA at workload and
+111.1 mW at TT (run record R07), so one rail carries 159 mA at workload and
 198 mA at 1.25 times that. Each bump carries 16.5 mA at 1.25 times full
-load, and each partition 32.5 mA (18.2 mW at workload). In shift, a
-partition's own window is the largest load on its pins. The propagated
-bound of run record R05 was 33.5 mW at SS (53 mA), and the pins are sized
-for that bound.
+load on average, and up to about 19 mA where it serves a die corner. Each
+partition takes 32.5 mA (18.2 mW at workload). In shift, a partition's own
+window is the largest load on its pins. The propagated bound of run record
+R05 was 33.5 mW at SS, about 59 mA at TT, and the partition's pins are
+sized for that bound.
 
 The top's share of the drop at 1.25 times full load is 2.25% (15.8 mV of
-0.7 V), which we split by layer:
+0.7 V), which we split by path:
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +345,10 @@ The top's share of the drop at 1.25 times full load is 2.25% (15.8 mV of
      - share
      - layers
    * - bump to the point above the load
-     - 0.75%
+     - 1.1%
      - M9, M8 and the V8 arrays
    * - down to the partitions' pins and the top's M6
-     - 0.5%
+     - 0.15%
      - M7, V6 and V7
    * - the top's own cells
      - 1.0%
@@ -355,23 +356,32 @@ The top's share of the drop at 1.25 times full load is 2.25% (15.8 mV of
 
 M8 and M9 carry no signals. Current spreads from a bump over M9 in y and
 over M8 in x, so each direction sees one layer at 0.401 ohm a square
-divided by its coverage c for the rail. For a disk of the same area as a
-bump's share (radius 40 um), fed over a pad of 9 um equivalent radius and
-loaded evenly, the drop is I Rs / 2 pi (ln(40/9) - 1/2), or 0.158 I Rs.
-With 16.5 mA and 5.25 mV this needs Rs at most 2.0 ohm a square, so c at
-least 20%. We use 1.6 um straps (the deck allows 2 um at most) at a pitch
-of 5.4 um for each rail, VDD and VSS 2.7 um apart with 1.1 um between them
-(the wide-metal spacing is 1 um). That is 30% for each rail, 1.34 ohm a
-square and about 3.5 mV (0.5%), which leaves room for the partitions,
-whose load density is 1.5 times the die's mean. The V8 arrays are capped
-at 4 x 4 cuts at each of about 2,100 crossings a rail.
+divided by its coverage for the rail. The coverage is set near the most
+that the deck allows. Straps may be at most 2 um wide, and straps of
+both rails side by side need 1 um between them, so single straps reach
+about 33% of a layer for each rail. We use 1.6 um straps at a pitch of
+5.4 um for each rail, VDD and VSS 2.7 um apart with 1.1 um between them,
+30% for each rail and 1.34 ohm a square. Each pad lies over three straps
+of its own net.
+
+A disk model (a bump's 5,000 um2 share loaded evenly and fed at its
+centre) gives 0.158 I Rs, or 4.4 mV at 1.25 times full load. It
+understates the worst points, because the die corners lie 81 to 87 um
+from the nearest bump of their rail and a pad feeds only three straps. A
+solve of the strap mesh with the real pad geometry gives 8 to 11 mV at the
+corners at 1.25 times full load (1.2% to 1.6%), and 6 to 7 mV inside. The
+sign-off analysis of the routed top at workload (run record R07) gives
+1.64% on VDD and 1.36% on VSS, worst at the partitions' nodes, against the
+top's 1.8%. More bumps do not fit, since a seventh column would put the
+pads 0.6 um from the die edges.
 
 M7 keeps 0.544 um straps at 10.8 um for each rail, because the top routes
 signals on it. Current enters each M7 strap from an M8 strap every 5.4 um,
-so it runs at most 2.7 um along M7 before it leaves on M6. Each partition's
-M6 supply straps (14 a rail) are crossed by 9 M7 straps of each rail, so
-each partition has 126 connections a rail, each a V6 array of 28 cuts at
-8.2 ohm. At the 53 mA shift bound this drops 0.1 mV.
+so it runs at most 2.7 um along M7 (2 ohm) before it leaves on M6, about
+0.6 mV at 1.25 times full load. Each partition's M6 supply straps (14 a
+rail) are crossed by 9 M7 straps of each rail, so each partition has 126
+connections a rail, each a V6 array of 28 cuts at 8.2 ohm. At the 59 mA
+shift bound this drops 0.1 mV.
 
 Clocks and modes
 ----------------
@@ -487,6 +497,18 @@ to 4 ns and so on), and each window's power is the energy switched in it
 over 2 ns. In each window the worst pattern sets the figure. The figure
 that propagates an activity of 1.0 from every flop through the logic is
 kept as a bound, since it treats correlated inputs as independent.
+
+The count carries no cell delays, so every toggle falls at its edge. The
+clock trees' insertion is a few hundred picoseconds and a shift path
+settles in well under 1 ns, so the real toggles of an edge also end within
+its window. Glitches are left out. The power analysis of each window adds
+the cells' internal power and leakage to the counted toggles. Four fills do
+not prove a worst case, so the bound is reported beside them.
+
+``scan_en`` is timed as a constant in every mode. It must settle at least
+one shift period before the capture edge and stay low until the capture
+edge has passed, so that the macros are enabled exactly when capture
+needs them.
 
 Budgets
 -------
