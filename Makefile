@@ -178,6 +178,7 @@ FORCE:
 include ci.mk
 include timing.mk
 include signoff.mk
+include handoff.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each level

@@ -1,0 +1,95 @@
+# HAND-OFF VIEWS
+# What the chip team receives, written from the final databases into
+# build/views, with logs and run-time files in build/handoff. Every step is
+# redone when the checksums of its inputs change. VIEWS_FROM_FLOW=0 takes
+# the final files as they stand, without bringing the flow up to date.
+VIEWS_DIR = build/views
+HANDOFF_DIR = build/handoff
+VIEWS_FROM_FLOW ?= 1
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift capture
+STA ?= sta -no_init -exit
+PYTHON_EXE ?= python3
+
+from_flow = $(if $(filter 1,$(VIEWS_FROM_FLOW)),$(1))
+TRACKER_LIBS = $(foreach corner,$(VIEWS_CORNERS),build/tracker/tracker_$(corner).lib)
+
+level_views = $(VIEWS_DIR)/$(1).lef $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1)_physical.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)_$(corner).lib $(VIEWS_DIR)/$(1)_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(1)_$(mode).sdc)
+VIEWS_FILES = $(VIEWS_DIR)/chest.gds $(VIEWS_DIR)/chest_bumps.txt \
+  $(call level_views,tracker) $(call level_views,chest)
+
+.PHONY: views views-check views-check-cases
+
+views: $(VIEWS_DIR)/md5sums.txt
+
+$(VIEWS_DIR)/md5sums.txt: $(HANDOFF_DIR)/copy.done $(VIEWS_DIR)/chest.lef $(VIEWS_DIR)/tracker.v $(VIEWS_DIR)/chest.v
+	cd $(VIEWS_DIR) && md5sum $(notdir $(VIEWS_FILES)) > md5sums.txt
+
+# COPIES
+# The partition's abstract and timing views are the ones that the top was
+# built and signed off against. ASAP7 has one set of extraction rules, so
+# every corner's SPEF is the final extraction.
+COPY_SOURCES = build/chest/final.gds build/chest/bumps.txt build/tracker/tracker.lef $(TRACKER_LIBS) \
+  $(foreach level,tracker chest,build/$(level)/final.v build/$(level)/final.spef)
+
+$(HANDOFF_DIR)/copy.stamp: $(call from_flow,build/chest/final.gds build/tracker/tracker.lef) FORCE
+	$(call stamp,$(COPY_SOURCES),copy)
+$(HANDOFF_DIR)/copy.done: $(HANDOFF_DIR)/copy.stamp
+	mkdir -p $(VIEWS_DIR)
+	cp build/chest/final.gds $(VIEWS_DIR)/chest.gds
+	cp build/chest/bumps.txt $(VIEWS_DIR)/chest_bumps.txt
+	cp build/tracker/tracker.lef $(VIEWS_DIR)/tracker.lef
+	$(foreach corner,$(VIEWS_CORNERS),cp build/tracker/tracker_$(corner).lib $(VIEWS_DIR)/tracker_$(corner).lib;)
+	$(foreach level,tracker chest,cp build/$(level)/final.v $(VIEWS_DIR)/$(level)_physical.v;)
+	$(foreach level,tracker chest,$(foreach corner,$(VIEWS_CORNERS),\
+	  cp build/$(level)/final.spef $(VIEWS_DIR)/$(level)_$(corner).spef;))
+	touch $@
+
+# TOP MODEL
+# The top's abstract and timing views are written from its flow constraints
+# without driving cells, one session a corner, as the partition's are.
+$(HANDOFF_DIR)/chest_model.sdc: handoff.mk
+	@mkdir -p $(@D)
+	printf 'set sdc_mode flow\nset sdc_drivers 0\nsource constraints/chest_common.sdc\n' > $@
+
+$(HANDOFF_DIR)/chest_model.stamp: $(call from_flow,build/chest/final.def build/tracker/tracker.lef) \
+  $(HANDOFF_DIR)/chest_model.sdc FORCE
+	$(call stamp,build/chest/final.def build/chest/final.spef $(TRACKER_LIBS) $(HANDOFF_DIR)/chest_model.sdc \
+	  flow/handoff_model.tcl $(FLOW_COMMON) constraints/chest_common.sdc,$(PNR))
+$(VIEWS_DIR)/chest.lef: $(HANDOFF_DIR)/chest_model.stamp
+	@mkdir -p $(@D)
+	for corner in $(VIEWS_CORNERS); do \
+	  LEVEL=chest CORNER=$$corner MODEL_SDC=$(HANDOFF_DIR)/chest_model.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	    $(PNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_chest_$$corner.log 2>&1 || exit 1; \
+	done
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/chest_$(corner).lib): $(VIEWS_DIR)/chest.lef ;
+
+# CONSTRAINTS AND NETLISTS
+# Each mode's constraints are written as read on the final layout, port
+# budgets resolved, so that they read without the helper that they source.
+# The netlist without physical cells comes from the same session.
+$(HANDOFF_DIR)/tracker_sdc.stamp: $(call from_flow,build/tracker/final.def) FORCE
+	$(call stamp,build/tracker/final.def build/tracker/final.spef flow/handoff_sdc.tcl $(FLOW_COMMON) \
+	  constraints/tracker_common.sdc $(foreach mode,$(VIEWS_MODES),constraints/tracker_$(mode).sdc),$(PNR))
+$(HANDOFF_DIR)/chest_sdc.stamp: $(call from_flow,build/chest/final.def build/tracker/tracker.lef) FORCE
+	$(call stamp,build/chest/final.def build/chest/final.spef $(TRACKER_LIBS) flow/handoff_sdc.tcl \
+	  $(FLOW_COMMON) constraints/chest_common.sdc $(foreach mode,$(VIEWS_MODES),constraints/chest_$(mode).sdc),$(PNR))
+$(VIEWS_DIR)/tracker.v $(VIEWS_DIR)/chest.v: $(VIEWS_DIR)/%.v: $(HANDOFF_DIR)/%_sdc.stamp
+	@mkdir -p $(@D)
+	LEVEL=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1
+$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/tracker_$(mode).sdc): $(VIEWS_DIR)/tracker.v ;
+$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/chest_$(mode).sdc): $(VIEWS_DIR)/chest.v ;
+
+# READ-BACK CHECK
+# Reads every view as a receiving flow would, and fails on a file that is
+# missing, empty or read with a warning. Each case spoils one view and must
+# make the check fail with its own message.
+views-check:
+	$(PYTHON_EXE) scripts/handoff_check.py --views $(VIEWS_DIR) --work $(HANDOFF_DIR)/check \
+	  --layout-tool "$(OPENROAD)" --sta "$(STA)"
+
+views-check-cases:
+	$(PYTHON_EXE) scripts/handoff_check.py --views $(VIEWS_DIR) --work $(HANDOFF_DIR)/cases \
+	  --layout-tool "$(OPENROAD)" --sta "$(STA)" --cases tests/cases/views_cases.txt
