@@ -68,7 +68,8 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/chest_$(corner).lib): $(VIEWS_DIR
 
 # CONSTRAINTS AND NETLISTS
 # Each mode's constraints are written as read on the final layout, port
-# budgets resolved, so that they read without the helper that they source.
+# budgets resolved, so that they read without the budget procedures that
+# they source.
 # The netlist without physical cells comes from the same session.
 $(HANDOFF_DIR)/tracker_sdc.stamp: $(call from_flow,build/tracker/final.def) FORCE
 	$(call stamp,build/tracker/final.def build/tracker/final.spef flow/handoff_sdc.tcl $(FLOW_COMMON) \
