@@ -17,7 +17,7 @@ TRACKER_LIBS = $(foreach corner,$(VIEWS_CORNERS),build/tracker/tracker_$(corner)
 level_views = $(VIEWS_DIR)/$(1).lef $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1)_physical.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)_$(corner).lib $(VIEWS_DIR)/$(1)_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(1)_$(mode).sdc)
-VIEWS_FILES = $(VIEWS_DIR)/chest.gds $(VIEWS_DIR)/chest_bumps.txt \
+VIEWS_FILES = $(VIEWS_DIR)/chest.gds $(VIEWS_DIR)/chest_bumps.txt $(VIEWS_DIR)/chest_bump_feeds.txt \
   $(call level_views,tracker) $(call level_views,chest)
 
 .PHONY: views views-check views-check-cases
@@ -31,7 +31,7 @@ $(VIEWS_DIR)/md5sums.txt: $(HANDOFF_DIR)/copy.done $(VIEWS_DIR)/chest.lef $(VIEW
 # The partition's abstract and timing views are the ones that the top was
 # built and signed off against. ASAP7 has one set of extraction rules, so
 # every corner's SPEF is the final extraction.
-COPY_SOURCES = build/chest/final.gds build/chest/bumps.txt build/tracker/tracker.lef $(TRACKER_LIBS) \
+COPY_SOURCES = build/chest/final.gds build/chest/bump_array.txt build/chest/bumps.txt build/tracker/tracker.lef $(TRACKER_LIBS) \
   $(foreach level,tracker chest,build/$(level)/final.v build/$(level)/final.spef)
 
 $(HANDOFF_DIR)/copy.stamp: $(call from_flow,build/chest/final.gds build/tracker/tracker.lef) FORCE
@@ -39,7 +39,8 @@ $(HANDOFF_DIR)/copy.stamp: $(call from_flow,build/chest/final.gds build/tracker/
 $(HANDOFF_DIR)/copy.done: $(HANDOFF_DIR)/copy.stamp
 	mkdir -p $(VIEWS_DIR)
 	cp build/chest/final.gds $(VIEWS_DIR)/chest.gds
-	cp build/chest/bumps.txt $(VIEWS_DIR)/chest_bumps.txt
+	cp build/chest/bump_array.txt $(VIEWS_DIR)/chest_bumps.txt
+	cp build/chest/bumps.txt $(VIEWS_DIR)/chest_bump_feeds.txt
 	cp build/tracker/tracker.lef $(VIEWS_DIR)/tracker.lef
 	$(foreach corner,$(VIEWS_CORNERS),cp build/tracker/tracker_$(corner).lib $(VIEWS_DIR)/tracker_$(corner).lib;)
 	$(foreach level,tracker chest,cp build/$(level)/final.v $(VIEWS_DIR)/$(level)_physical.v;)

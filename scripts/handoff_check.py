@@ -19,7 +19,7 @@ PARALLEL_SESSIONS = 2
 def view_files(levels):
     files = []
     if TOP in levels:
-        files += [f"{TOP}.gds", f"{TOP}_bumps.txt"]
+        files += [f"{TOP}.gds", f"{TOP}_bumps.txt", f"{TOP}_bump_feeds.txt"]
     for level in levels:
         files += [f"{level}.lef", f"{level}.v", f"{level}_physical.v"]
         files += [f"{level}_{corner}.lib" for corner in CORNERS]
@@ -97,35 +97,53 @@ def check_gds(views, results):
 
 
 # BUMPS
+# The bump list gives each bump's name, net, centre and pad size, and the
+# feed list the sign-off feed points on M9 under the pads.
+def read_rows(path, header, faults):
+    lines = path.read_text().split("\n")
+    if lines[0].split() != header:
+        faults.append(f"{path.name}: header {lines[0]!r}")
+    return [(number, line.split()) for number, line in enumerate(lines[1:], 2) if line.split()]
+
+
 def check_bumps(views, results):
-    path = views / f"{TOP}_bumps.txt"
-    if not path.exists() or path.stat().st_size == 0:
+    bumps_path = views / f"{TOP}_bumps.txt"
+    feeds_path = views / f"{TOP}_bump_feeds.txt"
+    if not all(path.exists() and path.stat().st_size for path in (bumps_path, feeds_path)):
         return
     faults = []
-    lines = path.read_text().split("\n")
-    if lines[0].split() != ["net", "layer", "x", "y"]:
-        faults.append(f"header {lines[0]!r}")
     size = lef_size(views / f"{TOP}.lef", TOP) if (views / f"{TOP}.lef").exists() else None
+    pads = []
     counts = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split()
-        if not fields:
-            continue
+    for number, fields in read_rows(bumps_path, ["bump", "net", "x", "y", "size"], faults):
         try:
-            net, layer, x, y = fields[0], fields[1], float(fields[2]), float(fields[3])
+            net, x, y, pad = fields[1], float(fields[2]), float(fields[3]), float(fields[4])
         except (ValueError, IndexError):
-            faults.append(f"line {number}: {line!r}")
+            faults.append(f"{bumps_path.name} line {number}: {' '.join(fields)!r}")
             continue
         counts[net] = counts.get(net, 0) + 1
-        if net not in ("VDD", "VSS") or layer != "M9":
-            faults.append(f"line {number}: {net} on {layer}")
-        if size and not (0 <= x <= size[0] and 0 <= y <= size[1]):
-            faults.append(f"line {number}: ({x}, {y}) outside the die")
+        if net not in ("VDD", "VSS"):
+            faults.append(f"{bumps_path.name} line {number}: net {net}")
+        if size and not (pad / 2 <= x <= size[0] - pad / 2 and pad / 2 <= y <= size[1] - pad / 2):
+            faults.append(f"{bumps_path.name} line {number}: pad at ({x}, {y}) not on the die")
+        pads.append((net, x, y, pad))
     for net in ("VDD", "VSS"):
         if not counts.get(net):
             faults.append(f"no {net} bump")
-    results.figures.append("bumps: " + ", ".join(f"{net} {count}" for net, count in sorted(counts.items())))
-    results.add("bumps", path.name, faults[:20])
+    feeds = 0
+    for number, fields in read_rows(feeds_path, ["net", "layer", "x", "y"], faults):
+        try:
+            net, layer, x, y = fields[0], fields[1], float(fields[2]), float(fields[3])
+        except (ValueError, IndexError):
+            faults.append(f"{feeds_path.name} line {number}: {' '.join(fields)!r}")
+            continue
+        feeds += 1
+        if layer != "M9" or not any(net == pad_net and abs(x - px) <= pad / 2 and abs(y - py) <= pad / 2
+                                    for pad_net, px, py, pad in pads):
+            faults.append(f"{feeds_path.name} line {number}: {net} on {layer} under no pad of its net")
+    results.figures.append("bumps: " + ", ".join(f"{net} {count}" for net, count in sorted(counts.items())) +
+                           f", {feeds} feed points")
+    results.add("bumps", bumps_path.name, faults[:20])
 
 
 # SESSIONS
