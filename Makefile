@@ -182,12 +182,19 @@ include handoff.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each level
-# (the partition first, since the top reads its report), then the project's
-# own checks. Every part runs, and the target fails if any part failed.
+# (the partition first, since the top reads its report), the project's own
+# checks and the hand-off views. Every part runs, and the target fails
+# unless each level gives SIGNOFF PASS and every other part passed.
+SIGNOFF_FLAGS ?=
+signoff_level = signoff run signoff/$(1).toml -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee build/status/$(1).log; \
+  tail -1 build/status/$(1).log | grep -q '^SIGNOFF PASS'; echo $$? > build/status/$(1)
+
 .PHONY: signoff
 signoff: gds-chest views-tracker
-	mkdir -p build/status
-	-signoff run signoff/tracker.toml -j 4; echo $$? > build/status/tracker
-	-signoff run signoff/chest.toml -j 4; echo $$? > build/status/chest
+	rm -rf build/status && mkdir -p build/status
+	-$(call signoff_level,tracker)
+	-$(call signoff_level,chest)
 	-$(MAKE) -k own-checks own-timing; echo $$? > build/status/own
-	cat build/status/tracker build/status/chest build/status/own | grep -qv '^0$$' && exit 1 || true
+	-$(MAKE) views views-check; echo $$? > build/status/views
+	for part in tracker chest own views; do echo "$$part $$(cat build/status/$$part)"; done
+	cat build/status/tracker build/status/chest build/status/own build/status/views | grep -qv '^0$$' && exit 1 || true
