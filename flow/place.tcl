@@ -1,6 +1,9 @@
 source flow/setup.tcl
 load_design $build_dir/floorplan.odb
 
+# CLOCK CELLS
+source flow/clock_cells.tcl
+
 # GLOBAL PLACEMENT
 # The first pass only gives the flops their places for the chains, without
 # timing, so no buffers are put on scan_en before its own tree.
