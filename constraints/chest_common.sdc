@@ -17,6 +17,7 @@ if {$sdc_mode in {func flow}} {
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition -clock_path 60 [all_clocks]  ;# ps, every pin of the clock network
 
 # CASE ANALYSIS
 switch $sdc_mode {
