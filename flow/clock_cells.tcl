@@ -1,8 +1,8 @@
 # CLOCK NETWORK QUERIES
 # The clock cells are found from the clock ports of the loaded constraints,
-# through buffers, so the same queries serve before and after the tree.
-proc is_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+# through buffers, so the same queries serve before and after repairs.
+proc is_repeater {inst} {
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc is_clock_gate {inst} {
@@ -16,7 +16,8 @@ proc output_net {inst} {
   return NULL
 }
 
-# Input pins behind the net and its buffers, blocks' pins included.
+# Input pins behind the net and its buffers and inverter pairs, blocks' pins
+# included.
 proc far_loads {net} {
   set loads {}
   set nets [list $net]
@@ -26,7 +27,7 @@ proc far_loads {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && [is_buffer $inst]} {
+      if {![[$inst getMaster] isBlock] && [is_repeater $inst]} {
         lappend nets [output_net $inst]
       } else {
         lappend loads $iterm

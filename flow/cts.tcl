@@ -17,6 +17,135 @@ foreach clock [all_clocks] {
   }
 }
 
+# SCAN CLOCK CHAINS
+# The scan clocks are no clocks of the flow constraints, so the tree builder
+# leaves their nets alone. Each scan clock port drives its muxes through a
+# chain of buffers at most scan_clock_spacing apart, laid along a path round
+# the partitions and macros, where cells can stand.
+set clock_cells_placed 1
+source flow/clock_cells.tcl
+set scan_clock_spacing 40.0             ;# um
+set grid_step 2.0                       ;# um
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+set core [$block getCoreArea]
+set grid_x0 [expr {double([$core xMin]) / $dbu}]
+set grid_y0 [expr {double([$core yMin]) / $dbu}]
+set columns [expr {int(([$core xMax] - [$core xMin]) / $dbu / $grid_step)}]
+set rows [expr {int(([$core yMax] - [$core yMin]) / $dbu / $grid_step)}]
+array set blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set i0 [expr {max(0, int((double([$box xMin]) / $dbu - $macro_halo - $grid_x0) / $grid_step))}]
+  set i1 [expr {min($columns - 1, int((double([$box xMax]) / $dbu + $macro_halo - $grid_x0) / $grid_step))}]
+  set j0 [expr {max(0, int((double([$box yMin]) / $dbu - $macro_halo - $grid_y0) / $grid_step))}]
+  set j1 [expr {min($rows - 1, int((double([$box yMax]) / $dbu + $macro_halo - $grid_y0) / $grid_step))}]
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} { set blocked($i,$j) 1 }
+  }
+}
+
+proc grid_cell {point} {
+  global grid_x0 grid_y0 grid_step columns rows
+  lassign $point x y
+  list [expr {max(0, min($columns - 1, int(($x - $grid_x0) / $grid_step)))}] \
+       [expr {max(0, min($rows - 1, int(($y - $grid_y0) / $grid_step)))}]
+}
+
+# Shortest way on the grid between two points, as the centres of its cells.
+proc free_path {from to} {
+  global blocked grid_x0 grid_y0 grid_step columns rows
+  lassign [grid_cell $from] start_i start_j
+  lassign [grid_cell $to] goal_i goal_j
+  array set parent [list $start_i,$start_j start]
+  set queue [list [list $start_i $start_j]]
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    lassign [lindex $queue $head] i j
+    if {$i == $goal_i && $j == $goal_j} break
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $columns || $nj >= $rows || [info exists parent($ni,$nj)]} continue
+      if {[info exists blocked($ni,$nj)] && !($ni == $goal_i && $nj == $goal_j)} continue
+      set parent($ni,$nj) $i,$j
+      lappend queue [list $ni $nj]
+    }
+  }
+  if {![info exists parent($goal_i,$goal_j)]} { error "no free path from $from to $to" }
+  set path {}
+  for {set cell $goal_i,$goal_j} {$cell ne "start"} {set cell $parent($cell)} {
+    lassign [split $cell ,] i j
+    set path [linsert $path 0 [list [expr {$grid_x0 + ($i + 0.5) * $grid_step}] [expr {$grid_y0 + ($j + 0.5) * $grid_step}]]]
+  }
+  return $path
+}
+
+set chain_cell [lindex $clock_buffers 0]
+foreach port [scan_clock_ports] {
+  # The port buffer takes the chain's cell, and whatever repair put between
+  # it and the muxes is taken out.
+  set port_buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq "" || ![regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
+    error "scan clock $port has no port buffer"
+  }
+  set trunk [output_net $port_buffer]
+  set loads [far_loads $trunk]
+  set between {}
+  set nets [list $trunk]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![is_repeater $inst]} continue
+      lappend between $inst
+      lappend nets [output_net $inst]
+    }
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $trunk} {
+      $iterm disconnect
+      $iterm connect $trunk
+    }
+  }
+  foreach inst $between {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+  if {[[$port_buffer getMaster] getName] ne $chain_cell} {
+    replace_cell [get_cells [$port_buffer getName]] $chain_cell
+  }
+
+  # CHAIN
+  # The chain is kept as it stands, so that no repair adds to it or takes it
+  # apart.
+  set from [center_of [$port_buffer getBBox]]
+  set points [lmap iterm $loads { center_of [[$iterm getInst] getBBox] }]
+  set to [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+               [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+  set path [free_path $from $to]
+  set length [expr {([llength $path] - 1) * $grid_step}]
+  set count [expr {max(0, int(ceil($length / $scan_clock_spacing)) - 1)}]
+
+  set chain [list [$port_buffer getName]]
+  set net [$trunk getName]
+  for {set index 1} {$index <= $count} {incr index} {
+    set point [lindex $path [expr {int(round($index * ([llength $path] - 1) / double($count + 1)))}]]
+    set buffer [insert_buffer -buffer_cell $chain_cell -net $net -location $point \
+                  -buffer_name ${port}_chain -net_name ${port}_chain]
+    lappend chain [get_full_name $buffer]
+    set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  }
+  set_dont_touch [get_cells $chain]
+  puts [format "scan clock %s: %.0f um to %d mux pins, %d chain buffers, %d repair cells taken out" $port $length \
+          [llength $loads] $count [llength $between]]
+}
+
 # CLOCK TREE
 # Gates in the clock network are not copied, so each clock mux stays the
 # single root of its scan tree.
