@@ -24,9 +24,10 @@ SHIFT_CLOCKS ?= scan_clk_top scan_clk_part0 scan_clk_part1 scan_clk_part2 scan_c
 SHIFT_SEPARATION_MIN ?= 1600            # ps
 SHIFT_OCV ?= 0.05
 
+SLEW_LEVELS ?= tracker chest
 SLEW_CORNERS ?= SS TT FF
-SLEW_SIGNOFF_LIMIT ?= 60                # ps, where the constraints set no clock-path limit
-SLEW_LIMIT_CORNER ?= TT
+SLEW_TRACKER_SDC ?= constraints/tracker_%.sdc
+SLEW_CHEST_SDC ?= $(TIMING_SDC)
 
 .PHONY: own-timing flat-timing shift-separation clock-slew
 
@@ -72,14 +73,26 @@ shift-separation:
 	exit $$status
 
 # CLOCK SLEW
+# The partition is timed alone and the top flat with its partitions, each
+# with its own constraints, whose clock-path limit the script reads.
+upper = $(shell echo $(1) | tr a-z A-Z)
+clock_slew_session = echo "clock-slew: $(1) $(2) $(3)"; \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(subst %,$(2),$(SLEW_$(call upper,$(1))_SDC)) \
+  OUT_DIR=$(TIMING_DIR)/clock_slew \
+  TRACKER_NETLIST=$(TIMING_TRACKER_NETLIST) CHEST_NETLIST=$(TIMING_CHEST_NETLIST) \
+  TRACKER_SPEF=$(call timing_spef,TRACKER,$(3)) CHEST_SPEF=$(call timing_spef,CHEST,$(3)) \
+  $(TIMING_TOOL) scripts/clock_slew.tcl > $(TIMING_DIR)/clock_slew/$(1)_$(2)_$(3).log 2>&1 || status=1; \
+  grep -h -e '^clock-slew: [^ ]' -e '^clock-slew:   over' -e '^parasitics:' -e '^Error' \
+    $(TIMING_DIR)/clock_slew/$(1)_$(2)_$(3).log;
+
 clock-slew:
 	@rm -rf $(TIMING_DIR)/clock_slew && mkdir -p $(TIMING_DIR)/clock_slew
 	@status=0; \
-	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS),\
-	  $(call timing_session,clock_slew,$(mode),$(corner),$(subst %,$(mode),$(TIMING_SDC)),\
-	  SIGNOFF_LIMIT=$(strip $(SLEW_SIGNOFF_LIMIT)) LIMIT_CORNER=$(SLEW_LIMIT_CORNER)))) \
+	$(foreach level,$(SLEW_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS),\
+	  $(call clock_slew_session,$(level),$(mode),$(corner))))) \
 	OUT_DIR=$(TIMING_DIR)/clock_slew \
-	  SESSIONS="$(call timing_sessions,$(TIMING_MODES),$(SLEW_CORNERS))" tclsh scripts/clock_slew.tcl || status=1; \
+	  SESSIONS="$(foreach level,$(SLEW_LEVELS),$(addprefix $(level)_,$(call timing_sessions,$(TIMING_MODES),$(SLEW_CORNERS))))" \
+	  tclsh scripts/clock_slew.tcl || status=1; \
 	exit $$status
 
 # ALL THREE
