@@ -356,6 +356,22 @@ or held enable, its reset, or a pending ring request. Reset and crossing
 synchronizers sit on the ungated clock. The test enable of every gate is
 ``scan_en``, so gates are open in shift and work normally in capture.
 
+Every pin of a clock network, from the port through its buffers, gates and
+muxes to the clock pins of flops, latches and macros, is held to 60 ps at
+every corner and in every mode. The limit is set at SS, where edges are
+slowest. Sign-off allows 60 ps at the clock pins at TT, and our clock edges
+are 1.37 times slower at SS (46.8 against 34.2 ps at the partition's
+slowest flop), so that limit alone would allow 82 ps at SS. A slow edge
+also lengthens every stage that it drives. At SS a BUFx4 (LVT, 11.5 fF)
+takes a quarter of a picosecond longer for each picosecond of input slew
+(43 ps at 20 ps, 58 ps at 80 ps), and a flop's clock-to-output grows by
+0.18 ps for each. Against sharp edges of 20 ps, edges at a limit ``s``
+add ``(s - 20) / 4`` to each of the ten stages from the top's root gate to
+its deepest flops, of which the 5% derates make a tenth into early and late
+spread, and up to ``0.18 (s - 20)`` to the flops' clock-to-output. That is
+``0.43 (s - 20)`` in all, 17 ps at 60 ps, a little over half of the 30 ps
+skew limit, where 82 ps would take 27 ps.
+
 Resets
 ------
 
