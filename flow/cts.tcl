@@ -18,10 +18,10 @@ foreach clock [all_clocks] {
 }
 
 # SCAN CLOCK CHAINS
-# The scan clocks are no clocks of the flow constraints, so the tree builder
-# leaves their nets alone. Each scan clock port drives its muxes through a
-# chain of buffers at most scan_clock_spacing apart, laid along a path round
-# the partitions and macros, where cells can stand.
+# The scan clocks are not clocks in the flow constraints, so the tree builder
+# leaves their nets alone and repair is free to slow them. Each scan clock
+# port drives its muxes through a chain of buffers at most
+# scan_clock_spacing apart, on a path round the partitions and macros.
 set clock_cells_placed 1
 source flow/clock_cells.tcl
 set scan_clock_spacing 40.0             ;# um
