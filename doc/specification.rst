@@ -360,8 +360,8 @@ Every pin of a clock network, from the port through its buffers, gates and
 muxes to the clock pins of flops, latches and macros, is held to 60 ps at
 every corner and in every mode. The limit is set at SS, where edges are
 slowest. Sign-off allows 60 ps at the clock pins at TT, and our clock edges
-are 1.37 times slower at SS (46.8 against 34.2 ps at the partition's
-slowest flop), so that limit alone would allow 82 ps at SS. A slow edge
+are 1.37 times slower at SS (46.8 against 34.2 ps at the slowest clock
+pin of the partition), so that limit alone would allow 82 ps at SS. A slow edge
 also lengthens every stage that it drives. At SS a BUFx4 (LVT, 11.5 fF)
 takes a quarter of a picosecond longer for each picosecond of input slew
 (43 ps at 20 ps, 58 ps at 80 ps), and a flop's clock-to-output grows by
