@@ -68,7 +68,7 @@ floorplan-tracker: build/tracker/floorplan.def
 floorplan-chest: build/chest/floorplan.def
 
 # PLACEMENT
-PLACE_FLOW = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_FLOW = $(FLOW_COMMON) flow/place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl
 
 build/%/place.stamp: build/%/floorplan.def FORCE
 	$(call stamp,build/$*/floorplan.def $(PLACE_FLOW) constraints/$*_common.sdc constraints/$*_flow.sdc,$(PNR))
@@ -80,7 +80,7 @@ place-chest: build/chest/place.def
 
 # CLOCK TREE
 build/%/cts.stamp: build/%/place.def FORCE
-	$(call stamp,build/$*/place.def $(FLOW_COMMON) flow/cts.tcl constraints/$*_common.sdc \
+	$(call stamp,build/$*/place.def $(FLOW_COMMON) flow/cts.tcl flow/clock_cells.tcl constraints/$*_common.sdc \
 	  constraints/$*_flow.sdc,$(PNR))
 build/%/cts.def: build/%/cts.stamp
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
