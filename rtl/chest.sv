@@ -134,6 +134,7 @@ module chest
   chest_skew u_skew0 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .in_valid      (lane_take[0]),
     .in_carrier    (smp_carrier[2:0]),
     .in_first      (smp_first[0]),
@@ -155,6 +156,7 @@ module chest
   chest_skew u_skew1 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .in_valid      (lane_take[1]),
     .in_carrier    (smp_carrier[5:3]),
     .in_first      (smp_first[1]),
@@ -176,6 +178,7 @@ module chest
   chest_skew u_skew2 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .in_valid      (lane_take[2]),
     .in_carrier    (smp_carrier[8:6]),
     .in_first      (smp_first[2]),
@@ -197,6 +200,7 @@ module chest
   chest_skew u_skew3 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .in_valid      (lane_take[3]),
     .in_carrier    (smp_carrier[11:9]),
     .in_first      (smp_first[3]),

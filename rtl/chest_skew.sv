@@ -4,6 +4,7 @@ module chest_skew
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // SAMPLE LANE
   input  logic        in_valid,
@@ -321,6 +322,7 @@ module chest_skew
 
   sram_256x128 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (read_access | write_access),
     .write      (write_access),
     .address    (address),

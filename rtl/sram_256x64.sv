@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM wrapper.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,13 +9,26 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // SHIFT HOLD
+  // The chip enable is held low while the chains shift, because the
+  // shifting flops would otherwise fire reads and writes at random.
+  logic macro_enable;
+
+  assign macro_enable = enable & !scan_en;
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
     .clk     (clk),
-    .ce_in   (enable)
+    .ce_in   (macro_enable)
   );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    assert (!(scan_en && macro_enable))
+      else $error("SRAM enabled in shift");
+  end
 
 endmodule

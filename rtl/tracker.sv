@@ -337,6 +337,7 @@ module tracker
   tracker_store u_store (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .entry_valid      (re_valid),
     .entry_carrier    (entry_carrier),
     .entry_start      (entry_start),

@@ -4,6 +4,7 @@ module tracker_store
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    entry_valid,
   input  logic [CARRIER_BITS-1:0] entry_carrier,
@@ -121,6 +122,7 @@ module tracker_store
 
   sram_256x64 u_channel_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (copy_reading || estimate_request),
     .write      (!copy_reading),
     .address    (channel_address),
@@ -172,6 +174,7 @@ module tracker_store
 
   sram_256x64 u_tracked_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (copy_write || spill_grant || fetch_grant),
     .write      (copy_write || spill_grant),
     .address    (tracked_address),

@@ -24,6 +24,7 @@ module chest_skew_tb;
   logic        issue;
   logic        overflow;
   logic        busy;
+  logic        scan_en = 1'b0;
 
   always #0.5 clk = !clk;
 
@@ -116,7 +117,7 @@ module chest_skew_tb;
     if (overflow && rst_n) begin
       overflows <= overflows + 1;
     end
-    if (re_valid === 1'b1) begin
+    if (re_valid === 1'b1 && !scan_en) begin
       re_t want;
       outputs <= outputs + 1;
       if (expect_q[re_carrier].size() == 0) begin
@@ -138,6 +139,24 @@ module chest_skew_tb;
       last_cycle[re_carrier] <= cycle;
       if (re_subcarrier == 0) begin
         first_seen[re_carrier][re_symbol] <= cycle;
+      end
+    end
+  end
+
+  // SHIFT
+  // The macro pins are watched while scan_en is high, and outputs are not
+  // judged then. The requests count shows that the wrapper was asked for
+  // an access at all.
+  int shift_requests = 0;
+  int shift_enables = 0;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      if (dut.u_sram.enable) begin
+        shift_requests++;
+      end
+      if (dut.u_sram.u_macro.ce_in !== 1'b0) begin
+        shift_enables++;
       end
     end
   end
@@ -235,6 +254,19 @@ module chest_skew_tb;
     $display("phase watermark: %0d REs out, %0d errors, %0d overflow cycles", outputs, errors, overflows);
     if (overflows == start_overflows) begin
       $display("ERROR no overflow from the watermark");
+      errors++;
+    end
+
+    // A symbol sent in shift, which would write and read the macro. Its REs
+    // come out of an SRAM that is held off, so this comes last.
+    scan_en = 1'b1;
+    queue_symbol(0, 3, 0, 399, 1'b0);
+    queue_symbol(1, 3, 0, 399, 1'b0);
+    repeat (3000) @(posedge clk);
+    scan_en = 1'b0;
+    $display("shift: %0d cycles with an SRAM access asked for, %0d with the macro enabled", shift_requests, shift_enables);
+    if (shift_enables != 0 || shift_requests == 0) begin
+      $display("ERROR macro enabled in shift, or no access asked for");
       errors++;
     end
 

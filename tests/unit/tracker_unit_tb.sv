@@ -28,6 +28,7 @@ module tracker_unit_tb;
   logic [7:0]                cfg_enable = '0;
   logic [23:0]               cfg_step = '0;
   logic [4:0]                cfg_llr_shift = 5'(SHIFT);
+  logic                      scan_en = 1'b0;
   logic [TRACKER_CHAINS-1:0] scan_out;
 
   tracker dut (
@@ -54,7 +55,7 @@ module tracker_unit_tb;
     .cfg_step        (cfg_step),
     .cfg_llr_shift   (cfg_llr_shift),
     .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .scan_in         ('0),
     .scan_out        (scan_out)
   );
@@ -284,6 +285,23 @@ module tracker_unit_tb;
     end
   end
 
+  // SHIFT
+  // The stores' macro pins are watched while scan_en is high. The requests
+  // count shows that the wrappers were asked for an access at all.
+  int shift_requests = 0;
+  int shift_enables = 0;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      if (dut.u_store.u_channel_store.enable || dut.u_store.u_tracked_store.enable) begin
+        shift_requests++;
+      end
+      if (dut.u_store.u_channel_store.u_macro.ce_in !== 1'b0 || dut.u_store.u_tracked_store.u_macro.ce_in !== 1'b0) begin
+        shift_enables++;
+      end
+    end
+  end
+
   // HAND CASE
   // Carrier 3 has h = 1024 on both antennas. With y = 300 - 200j, step code 7
   // and shift 12 the first RE gives z = 614400 - 409600j, p = 131072, the
@@ -344,6 +362,18 @@ module tracker_unit_tb;
     run_symbol(1, 2);
     run_symbol(2, -1);
     repeat (20) @(posedge clk);
+
+    // An estimate in shift, which would write the channel store and start a
+    // copy. The stores hold nothing useful afterwards, so this comes last.
+    scan_en <= 1'b1;
+    send_estimate(0);
+    repeat (80) @(posedge clk);
+    scan_en <= 1'b0;
+    $display("shift: %0d cycles with a store access asked for, %0d with a macro enabled", shift_requests, shift_enables);
+    if (shift_enables != 0 || shift_requests == 0) begin
+      $display("ERROR store macros enabled in shift, or no access asked for");
+      errors++;
+    end
 
     $display("checked %0d LLR words, %0d zero", checked, zeros);
     if (errors == 0 && expected.size() == 0 && checked == 3 * 4 * SUBCARRIERS) begin
