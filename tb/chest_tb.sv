@@ -50,6 +50,8 @@ module chest_tb;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
 
+  bit clk_stopped = 0;      // holds clk low
+  bit scan_clocks_on = 0;
   logic scan_clk_top = 0;
   logic scan_clk_part0 = 0;
   logic scan_clk_part1 = 0;
@@ -121,12 +123,23 @@ module chest_tb;
   int core_resets = 0;
   int ring_resets = 0;
 
-  always @(posedge clk) begin
+  // The bench follows the top's clock: clk, or scan_clk_top while the scan
+  // clocks run.
+  logic port_clk;
+
+  assign port_clk = scan_clocks_on ? scan_clk_top : clk;
+
+  always @(posedge port_clk) begin
     cycle <= cycle + 1;
     core_history <= {core_history[2:0], rst_n};
   end
 
-  always @(posedge ring_clk) ring_history <= {ring_history[2:0], ring_rst_n};
+  longint ring_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    ring_history <= {ring_history[2:0], ring_rst_n};
+  end
 
   real clk_rise = 0.0;        // time of the last rising edge of each clock
   real ring_rise = 0.0;
@@ -139,7 +152,28 @@ module chest_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.01725;
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk && !clk_stopped;
+    end
+  end
+
+  // Scan clocks of 10 ns, the top's rising at 0 and partition p's at 2p + 2 ns
+  localparam int SCAN_PERIOD = 10;
+
+  initial begin
+    forever begin
+      wait (scan_clocks_on);
+      for (int step = 0; scan_clocks_on; step = (step + 1) % SCAN_PERIOD) begin
+        scan_clk_top = step < SCAN_PERIOD / 2;
+        scan_clk_part0 = (step + SCAN_PERIOD - 2) % SCAN_PERIOD < SCAN_PERIOD / 2;
+        scan_clk_part1 = (step + SCAN_PERIOD - 4) % SCAN_PERIOD < SCAN_PERIOD / 2;
+        scan_clk_part2 = (step + SCAN_PERIOD - 6) % SCAN_PERIOD < SCAN_PERIOD / 2;
+        scan_clk_part3 = (step + SCAN_PERIOD - 8) % SCAN_PERIOD < SCAN_PERIOD / 2;
+        #1;
+      end
+      {scan_clk_top, scan_clk_part0, scan_clk_part1, scan_clk_part2, scan_clk_part3} = '0;
+    end
   end
 
   // The ring clock starts at an offset that no multiple of the core period
@@ -264,6 +298,9 @@ module chest_tb;
 
   int ready_permille = 1000;
   longint words_out = 0;
+  longint lane_words [PARTITIONS] = '{default: 0};
+  bit offered_since_reset = 0;
+  bit apply_open = 0;        // from an APPLY write until CONTROL reads 0
   longint first_out = -1;
   longint last_out = -1;
   real first_out_ns = 0.0;
@@ -296,6 +333,15 @@ module chest_tb;
                now, rst_n, core_history, smp_valid, smp_ready, dmrs_valid, dmrs_ready, llr_valid);
     if (checks_armed && $isunknown({smp_ready, dmrs_ready, llr_valid}))
       fail("unknown value on smp_ready, dmrs_ready or llr_valid");
+
+    // After a core reset the partitions' enables are low, so with nothing
+    // offered and no apply open the top's root gate stays shut, and the
+    // readies, which are registered behind it, must stay low.
+    if (checks_armed && !test_mode && !offered_since_reset && core_history[0] &&
+        (smp_ready !== 1'b0 || dmrs_ready !== 1'b0))
+      fail($sformatf("readies %b/%b after a core reset with nothing offered", smp_ready, dmrs_ready));
+    if (!core_history[0]) offered_since_reset = 0;
+    if (smp_valid || dmrs_valid || apply_open) offered_since_reset = 1;
 
     // Nothing is judged before the first reset has acted, because a netlist
     // starts from an arbitrary state.
@@ -351,6 +397,7 @@ module chest_tb;
           void'(model.llr(p, c, int'(llr_tag_symbol[4 * p +: 4]), int'(llr_tag_subcarrier[12 * p +: 12]),
                           llr_data[48 * p +: 48], $realtime));
           words_out++;
+          lane_words[p]++;
           took = 1;
         end
       end
@@ -384,7 +431,7 @@ module chest_tb;
     noise = new(64'h5eed_0000_0000_0000 + 64'(seed));
     model = new;
     forever begin
-      @(negedge clk);
+      @(negedge port_clk);
       drive_samples();
       drive_estimates();
       drive_llr_ready();
@@ -451,6 +498,7 @@ module chest_tb;
           fail($sformatf("ring data %02h forwarded as %02h", ring_sent_byte, ring_out_data));
         if ($isunknown(ring_out_data)) fail("unknown ring data byte");
         ring_done[ring_sent_packet.id] = taken_read ? int'(ring_out_data) : 0;
+        if (taken_read && ring_sent_packet.command == 8'(CONTROL) && ring_out_data[0] === 1'b0) apply_open = 0;
       end
     endcase
   endfunction
@@ -472,8 +520,10 @@ module chest_tb;
         1: ring_sent_byte = ring_packet.command;
         default: ring_sent_byte = ring_packet.data;
       endcase
-      if (ring_position == 2 && ring_packet.hop == 0 && ring_packet.command == {1'b1, 7'(CONTROL)})
+      if (ring_position == 2 && ring_packet.hop == 0 && ring_packet.command == {1'b1, 7'(CONTROL)}) begin
         apply_edge_cycle = cycle;
+        if (ring_packet.data[0]) apply_open = 1;
+      end
       ring_position++;
       if (ring_position == 3) ring_busy = 0;
     end
@@ -704,7 +754,7 @@ module chest_tb;
 
   task automatic tick(int n = 1);
     repeat (n) begin
-      @(negedge clk);
+      @(negedge port_clk);
       #(SCENE_DELAY);
     end
   endtask
@@ -852,6 +902,92 @@ module chest_tb;
   task automatic expect_status(int value, string what);
     tick(400);   // several status transfers
     expect_register(STATUS, value, what);
+  endtask
+
+  // CAPTURE
+  // test_mode high, scan_en low, clk held low and the five scan clocks
+  // running, so a lane gives LLRs only if its partition runs on its own scan
+  // clock and the top on scan_clk_top. Estimates go in beforehand in func
+  // mode, because the later partition edges would see a held estimate beat
+  // again before the top's next edge. The symbols are cut at the end, and a
+  // core reset clears them.
+  localparam int CAPTURE_CYCLES = 1500;   // a carrier crosses its first group change
+
+  task automatic capture_run();
+    longint start;
+    int unpaired;
+    longint lane_before [PARTITIONS];
+    lane_before = lane_words;
+    @(negedge clk);
+    clk_stopped = 1;
+    #(period_ns);
+    test_mode = 1;
+    #1;
+    scan_clocks_on = 1;
+    tick(20);
+    launch_all(real'(cycle + 20), 1, 60);
+    tick(CAPTURE_CYCLES);
+    samples_on = 0;
+    start = cycle;
+    while (sample_held && cycle - start < 2000) tick();
+    // A carrier cut after an odd number of REs keeps its last one in the
+    // pairing register.
+    unpaired = 0;
+    foreach (streams[p, c]) begin
+      if (live(c)) unpaired += streams[p][c].subcarrier % 2;
+      streams[p][c].cut_symbol();
+    end
+    start = cycle;
+    while (model.outstanding() > unpaired && cycle - start < 2000 && !abort_run) tick();
+    if (model.outstanding() != unpaired)
+      fail($sformatf("%0d REs outstanding in capture, %0d of them unpaired", model.outstanding(), unpaired));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (lane_words[p] == lane_before[p]) fail($sformatf("no LLR word from partition %0d in capture", p));
+    end
+    $display("capture on the scan clocks: %0d, %0d, %0d and %0d LLR words on lanes 0 to 3",
+             lane_words[0] - lane_before[0], lane_words[1] - lane_before[1],
+             lane_words[2] - lane_before[2], lane_words[3] - lane_before[3]);
+
+    // Every clock is low when the selects change.
+    @(negedge scan_clk_part3);
+    scan_clocks_on = 0;
+    #2;
+    test_mode = 0;
+    #1;
+    clk_stopped = 0;
+    tick(4);
+    core_reset(64);
+  endtask
+
+  // APPLY LATENCY
+  // An apply waits for the step map only after a Doppler or threshold write.
+  // After a write anywhere else it must end within APPLY_RING_CYCLES of its
+  // data byte, where a wait for the map would take more than 32.
+  localparam int APPLY_RING_CYCLES = 16;
+
+  task automatic apply_latency();
+    int addresses [] = '{'h00, 'h02, 'h03, 'h04, 'h07, 'h08, 'h09, 'h0f, 'h17, 'h18, 'h1f, 'h40, 'h50, 'h56, 'h57, 'h7f};
+    int slowest = 0;
+    repeat (40) @(posedge ring_clk);
+    foreach (addresses[i]) begin
+      int value;
+      int polls = 0;
+      longint from;
+      ring_write(addresses[i], int'(image[addresses[i]]));
+      model.apply_begin(settings());
+      ring_write(CONTROL, 1);
+      from = ring_cycle;
+      do begin
+        ring_read(CONTROL, value);
+        polls++;
+      end while ((value < 0 || value[0]) && polls < 100);
+      model.apply_end(cycle);
+      applies++;
+      if (ring_cycle - from > longint'(APPLY_RING_CYCLES))
+        fail($sformatf("apply after a write to %02h took %0d ring cycles", addresses[i], ring_cycle - from));
+      if (int'(ring_cycle - from) > slowest) slowest = int'(ring_cycle - from);
+    end
+    $display("slowest apply after a write outside the step map: %0d ring cycles", slowest);
   endtask
 
   // TESTS
@@ -1188,6 +1324,13 @@ module chest_tb;
     test_mode_over_reset();
     apply_settled();
     check_registers("after the reset under test mode");
+
+    // capture on the scan clocks, seeded by estimates sent in func mode
+    estimates_all(0);
+    wait_estimates();
+    tick(600);
+    capture_run();
+    apply_settled();
   endtask
 
   task automatic test_stall();
@@ -1298,6 +1441,7 @@ module chest_tb;
     apply_settled();
     wait_drained();
     check_registers("at the end");
+    apply_latency();
   endtask
 
   task automatic test_skew();
@@ -1469,7 +1613,7 @@ module chest_tb;
     #1;
     fork
       begin
-        while (cycle < limit) @(posedge clk);
+        while (cycle < limit) @(posedge port_clk);
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
         finish_run();
       end
