@@ -907,10 +907,9 @@ module chest_tb;
   // CAPTURE
   // test_mode high, scan_en low, clk held low and the five scan clocks
   // running, so a lane gives LLRs only if its partition runs on its own scan
-  // clock and the top on scan_clk_top. Estimates go in beforehand in func
-  // mode, because the later partition edges would see a held estimate beat
-  // again before the top's next edge. The symbols are cut at the end, and a
-  // core reset clears them.
+  // clock and the top on scan_clk_top. One carrier of each partition is
+  // reseeded on the scan clocks. The symbols are cut at the end, and a core
+  // reset clears them.
   localparam int CAPTURE_CYCLES = 1500;   // a carrier crosses its first group change
 
   task automatic capture_run();
@@ -925,6 +924,9 @@ module chest_tb;
     #1;
     scan_clocks_on = 1;
     tick(20);
+    for (int p = 0; p < PARTITIONS; p++) push_estimate(p, 1, 1);
+    wait_estimates();
+    tick(600);
     launch_all(real'(cycle + 20), 1, 60);
     tick(CAPTURE_CYCLES);
     samples_on = 0;
@@ -1325,7 +1327,7 @@ module chest_tb;
     apply_settled();
     check_registers("after the reset under test mode");
 
-    // capture on the scan clocks, seeded by estimates sent in func mode
+    // capture on the scan clocks, seeded in func mode
     estimates_all(0);
     wait_estimates();
     tick(600);
