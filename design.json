@@ -39,27 +39,27 @@
     },
     {
       "port": "scan_clk_top",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk_part0",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk_part1",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk_part2",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk_part3",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
