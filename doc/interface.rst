@@ -55,6 +55,8 @@ buffer takes one RE a cycle on its lane but issues at most 0.8 RE a cycle,
 so carriers that arrive back to back at one RE a cycle lower ``smp_ready``
 for part of each symbol. Lanes with ``smp_lane_valid`` low are ignored,
 as are REs of carriers that are not admitted (see the specification).
+After a core reset, ``smp_ready`` and ``dmrs_ready`` stay low until a beat
+is offered on either port or an apply is pending.
 
 .. list-table:: North edge, estimates (budget 450 ps)
    :header-rows: 1
@@ -247,7 +249,10 @@ a larger LMS step (``mu = 2^-(13 - step)``).
 
 Registers other than ``ID``, ``CONTROL`` and ``STATUS`` act only through
 their shadows, which an apply loads together. While ``APPLY`` reads 1,
-writes are refused. ``STATUS`` shows the core's status as of the last
+writes are refused. An apply ends within 16 ``ring_clk`` cycles of its data
+byte, unless a Doppler or threshold register was written in the 32
+``ring_clk`` cycles before it. It then first waits for the step map to
+sweep all carriers. ``STATUS`` shows the core's status as of the last
 status transfer (at most a few ring cycles old).
 
 Partition ports
