@@ -5,3 +5,4 @@
 OWN_SIM_RTL = poppy sim --threads 4 --seed 1 -f {files} --top {top}
 OWN_SIM_NETLIST = poppy sim -nospecify --threads 4 --seed 1 -f {files} --top {top}
 OWN_SIM_ACTIVITY = poppy sim -nospecify --threads 1 --seed 1 -f {files} --top {top} --activity {activity} --activity-scope {scope} --activity-from {from_ps}
+OWN_SIM_SHIFT = poppy sim -nospecify --threads 1 --seed 1 -f {files} --top {top}
