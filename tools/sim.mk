@@ -5,4 +5,7 @@
 OWN_SIM_RTL = poppy sim --threads 4 --seed 1 -f {files} --top {top}
 OWN_SIM_NETLIST = poppy sim -nospecify --threads 4 --seed 1 -f {files} --top {top}
 OWN_SIM_ACTIVITY = poppy sim -nospecify --threads 1 --seed 1 -f {files} --top {top} --activity {activity} --activity-scope {scope} --activity-from {from_ps}
-OWN_SIM_SHIFT = poppy sim -nospecify --threads 1 --seed 1 -f {files} --top {top}
+# The shift runs take the timing tool's delays of each level, with the
+# timing checks off, since the layouts are timed by the timing tool.
+OWN_SIM_SHIFT = poppy sim -notimingchecks --threads 1 --seed 1 {delays} -f {files} --top {top}
+OWN_SIM_DELAYS = -sdf max:{scope}={sdf}
