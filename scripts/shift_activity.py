@@ -10,7 +10,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from own_checks import PARTITIONS, simulation_netlist
+from own_checks import PARTITIONS, finish, session, simulation_netlist
 from saif_pins import CONNECTION, INSTANCE, escaped, plain
 from scan_shift import chain_table, read_chains
 
@@ -309,11 +309,43 @@ def shift_models(sources, folder):
     return copies
 
 
-def simulate(args, name, fill, seed, work, file_list, table_file, load):
+# DELAYS
+# The timing tool writes each level's delays at the corner with its routed
+# parasitics. The top's file loses the partitions' cells, which their own
+# file times from inside.
+def write_delays(args, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    files = {}
+    for level in ("tracker", "chest"):
+        path = folder / f"{level}.sdf"
+        started = [session(args.tool, "scripts/shift_sdf.tcl",
+                           {"LEVEL": level, "DEF": getattr(args, f"{level}_def"), "SPEF": getattr(args, f"{level}_spef"),
+                            "CORNER": args.corner, "SDC": f"constraints/{level}_shift.sdc", "SDF": path},
+                           folder / f"{level}.log")]
+        finish(started, "shift_activity")
+        if not path.is_file():
+            raise ActivityError(f"no delay file {path}")
+        files[level] = path
+    text = files["chest"].read_text().rstrip()
+    if not text.endswith(")"):
+        raise ActivityError(f"{files['chest']}: the file does not close")
+    parts = re.split(r"(?m)^(?= \(CELL\n)", text[:-1])
+    kept = "".join(part for part in parts if '(CELLTYPE "tracker")' not in part) + ")\n"
+    if len(parts) - 1 - kept.count("\n (CELL\n") != PARTITIONS or kept.count("(") != kept.count(")"):
+        raise ActivityError(f"{files['chest']}: the partitions' cells were not taken out cleanly")
+    files["chest"] = folder / "chest_own.sdf"
+    files["chest"].write_text(kept)
+    options = [args.sdf_option.format(scope="shift_activity_tb.dut", sdf=files["chest"])]
+    options += [args.sdf_option.format(scope=f"shift_activity_tb.dut.u_tracker{p}", sdf=files["tracker"])
+                for p in range(PARTITIONS)]
+    return " ".join(options)
+
+
+def simulate(args, name, fill, seed, work, file_list, table_file, load, delays):
     dump = work / name / "shift.vcd"
     dump.parent.mkdir(parents=True, exist_ok=True)
     dump.unlink(missing_ok=True)
-    command = shlex.split(args.simulator.format(files=file_list, top="shift_activity_tb"))
+    command = shlex.split(args.simulator.format(files=file_list, top="shift_activity_tb", delays=delays))
     command += [f"+chains={table_file}", f"+load={load}", f"+record={args.record}", f"+fill={fill}",
                 f"+seed={seed}", f"+dump={dump}"]
     log_path = work / name / "sim.log"
@@ -333,7 +365,14 @@ def simulate(args, name, fill, seed, work, file_list, table_file, load):
 
 def main():
     parser = argparse.ArgumentParser(description="Net activity of each 2 ns shift window from gate-level shift runs.")
-    parser.add_argument("--simulator", help="command with {files} and {top}")
+    parser.add_argument("--simulator", help="command with {files}, {top} and {delays}")
+    parser.add_argument("--sdf-option", help="simulator option with {scope} and {sdf}; without it the runs are zero-delay")
+    parser.add_argument("--tool", help="layout-tool command that runs a Tcl script, for the delays")
+    parser.add_argument("--tracker-def")
+    parser.add_argument("--chest-def")
+    parser.add_argument("--tracker-spef", default="")
+    parser.add_argument("--chest-spef", default="")
+    parser.add_argument("--corner", default="slow")
     parser.add_argument("--cells")
     parser.add_argument("--tracker-netlist")
     parser.add_argument("--chest-netlist")
@@ -367,6 +406,8 @@ def main():
         return
 
     needed = ["simulator", "cells", "tracker_netlist", "chest_netlist", "tracker_chains", "chest_chains", "work"]
+    if args.sdf_option:
+        needed += ["tool", "tracker_def", "chest_def"]
     absent = [f"--{name.replace('_', '-')}" for name in needed if not getattr(args, name)]
     if absent:
         sys.exit(f"FAIL shift_activity: missing {' '.join(absent)}")
@@ -401,10 +442,17 @@ def main():
     # The power views take their inputs' checksums, so the activity is
     # rewritten only when an input of the runs has changed.
     here = Path(__file__).parent
-    digest = hashlib.md5(" ".join([args.simulator, args.patterns, str(load), str(args.record)]).encode())
+    digest = hashlib.md5(" ".join([args.simulator, args.patterns, str(load), str(args.record), str(args.sdf_option),
+                                   args.corner]).encode())
+    timing = []
+    if args.sdf_option:
+        timing = [args.tracker_def, args.chest_def, args.tracker_spef, args.chest_spef, here / "shift_sdf.tcl",
+                  here / "load_level.tcl", "flow/setup.tcl", "constraints/tracker_shift.sdc", "constraints/chest_shift.sdc",
+                  "constraints/tracker_common.sdc", "constraints/chest_common.sdc"]
     for source in [*sources, args.tracker_chains, args.chest_chains, __file__, here / "saif_pins.py",
-                   here / "scan_shift.py", here / "own_checks.py"]:
-        digest.update(Path(source).read_bytes())
+                   here / "scan_shift.py", here / "own_checks.py", *timing]:
+        if source and Path(source).is_file():
+            digest.update(Path(source).read_bytes())
     summary_path = work / "windows.json"
     if summary_path.is_file():
         previous = json.loads(summary_path.read_text())
@@ -431,8 +479,9 @@ def main():
 
     # SIMULATIONS
     try:
+        delays = write_delays(args, work / "delays") if args.sdf_option else ""
         with ThreadPoolExecutor(max_workers=args.parallel) as pool:
-            runs = {name: pool.submit(simulate, args, name, fill, seed, work, file_list, table_file, load)
+            runs = {name: pool.submit(simulate, args, name, fill, seed, work, file_list, table_file, load, delays)
                     for name, fill, seed in patterns}
             results = {name: run.result() for name, run in runs.items()}
     except ActivityError as error:
@@ -440,7 +489,8 @@ def main():
 
     # WINDOWS
     summary = {"inputs": digest.hexdigest(), "load_cycles": load, "record_cycles": args.record, "window_ns": WINDOW_PS / 1000,
-               "delays": "zero delay, 10 ps clock-to-output on flops",
+               "delays": (f"delays of the {args.corner} corner with the routed parasitics" if args.sdf_option
+                          else "zero delay, 10 ps clock-to-output on flops"),
                "srams": "pseudo-random words, output held between reads", "patterns": {}}
     for name, fill, seed in patterns:
         dump, start, seconds, memory = results[name]
