@@ -25,7 +25,7 @@ LEVEL_INPUTS = --tracker-def $(TRACKER_DEF) --chest-def $(CHEST_DEF) \
   --tracker-spef "$(TRACKER_SPEF)" --chest-spef "$(CHEST_SPEF)" --corner $(OWN_CORNER)
 
 .PHONY: own-checks own-scan-shift own-xprop own-power-ratio own-shift-ir own-ir-sum own-summary \
-        own-activity own-activity-workload own-activity-idle
+        own-activity own-activity-workload own-activity-idle own-activity-shift own-shift-cases power-views
 .NOTPARALLEL: own-checks
 
 own-checks: own-summary own-xprop own-scan-shift own-power-ratio own-ir-sum own-shift-ir
@@ -57,7 +57,37 @@ own-activity-workload own-activity-idle: own-activity-%: $(OWN_CELLS)
 	  --gate-simulator "$(OWN_SIM_ACTIVITY)" --cells $(OWN_CELLS) \
 	  --tracker-netlist $(TRACKER_NETLIST) --chest-netlist $(CHEST_NETLIST) --work $(OWN)/activity/$*
 
-own-activity: own-activity-workload own-activity-idle
+# Gate-level shift runs of the whole block with the routed delays, one for
+# each fill, with the toggles of every net counted in each 2 ns window of
+# the shift period.
+own-activity-shift: $(OWN_CELLS)
+	$(PYTHON) scripts/shift_activity.py --simulator "$(OWN_SIM_SHIFT)" --sdf-option "$(OWN_SIM_DELAYS)" \
+	  --tool "$(OPENROAD)" $(LEVEL_INPUTS) --cells $(OWN_CELLS) --tracker-netlist $(TRACKER_NETLIST) --chest-netlist $(CHEST_NETLIST) \
+	  --tracker-chains $(TRACKER_CHAINS) --chest-chains $(CHEST_CHAINS) \
+	  --macro-model tb/models/fakeram_256x64.sv --macro-model tb/models/fakeram_256x128.sv --work $(OWN)/shift_activity
+
+own-activity: own-activity-workload own-activity-idle own-activity-shift
+
+# The window check on small dumps, of which the first must pass and the
+# others must fail, and the drop session on a view that ends early.
+own-shift-cases:
+	$(PYTHON) scripts/shift_activity.py --check-vcd tests/cases/shift_good.vcd --from-ps 1000 --record 1
+	! $(PYTHON) scripts/shift_activity.py --check-vcd tests/cases/shift_quiet_window.vcd --from-ps 1000 --record 1
+	! $(PYTHON) scripts/shift_activity.py --check-vcd tests/cases/shift_truncated.vcd --from-ps 1000 --record 1
+	mkdir -p $(OWN)/shift_cases
+	! LEVEL=tracker DEF=$(TRACKER_DEF) SPEF="$(TRACKER_SPEF)" CORNER=$(OWN_CORNER) SDC=constraints/tracker_shift.sdc \
+	  VIEWS="truncated tests/cases/view_truncated.txt" BLOCKS= OUT_DIR=$(OWN)/shift_cases \
+	  $(OPENROAD) scripts/view_drop.tcl > $(OWN)/shift_cases/view.log 2>&1
+	grep -q "2 instances of 3 (truncated)" $(OWN)/shift_cases/view.log
+
+# POWER VIEWS
+# Instance power of every level in each shift window, at full load and at
+# idle. The drop checks read these files and nothing else.
+POWER_VIEWS = $(OWN)/views
+
+power-views: own-activity
+	$(PYTHON) scripts/power_views.py --tool "$(OPENROAD)" $(LEVEL_INPUTS) --shift $(OWN)/shift_activity \
+	  --workload $(OWN)/activity/workload --idle $(OWN)/activity/idle --work $(OWN)/power_views --views $(POWER_VIEWS)
 
 # POWER
 own-power-ratio: own-activity-workload own-activity-idle
@@ -65,13 +95,13 @@ own-power-ratio: own-activity-workload own-activity-idle
 	  --workload $(OWN)/activity/workload --idle $(OWN)/activity/idle --work $(OWN)/power_ratio
 
 # DROP
-own-ir-sum: own-activity-workload
+own-ir-sum: power-views
 	$(PYTHON) scripts/ir_sum.py --tool "$(OPENROAD)" $(LEVEL_INPUTS) --bumps $(CHEST_BUMPS) \
-	  --workload $(OWN)/activity/workload --work $(OWN)/ir_sum
+	  --views $(POWER_VIEWS) --work $(OWN)/ir_sum
 
-own-shift-ir:
+own-shift-ir: power-views own-shift-cases
 	$(PYTHON) scripts/shift_ir.py --tool "$(OPENROAD)" $(LEVEL_INPUTS) --bumps $(CHEST_BUMPS) \
-	  --work $(OWN)/shift_ir
+	  --views $(POWER_VIEWS) --work $(OWN)/shift_ir
 
 # SUMMARY
 own-summary:

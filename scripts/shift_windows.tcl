@@ -1,7 +1,4 @@
 source scripts/load_level.tcl
-source scripts/grid_drop.tcl
-set directory $::env(OUT_DIR)
-file mkdir $directory
 set window_ns $::env(WINDOW_NS)
 
 # ACTIVITY
@@ -43,18 +40,15 @@ proc start_clock {name} {
   return [get_clocks $name]
 }
 
-# Instance power over a window: the energy of one shift cycle falls inside
-# it, while leakage runs all the time.
-proc charge_window {factor} {
+# Window power of the level's own cells: the energy of one shift cycle
+# falls inside the window, while leakage runs all the time.
+proc window_power {factor} {
   set scene [sta::cmd_scene]
   set total 0.0
   foreach inst [get_cells *] {
+    if {[[[sta::sta_to_db_inst $inst] getMaster] getName] eq "tracker"} continue
     lassign [sta::instance_power $inst $scene] internal switching leakage
-    set watts [expr {$factor * ($internal + $switching) + $leakage}]
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {[[$db_inst getMaster] getName] eq "tracker"} continue
-    set_pdnsim_inst_power -inst [$db_inst getName] -power $watts
-    set total [expr {$total + $watts}]
+    set total [expr {$total + $factor * ($internal + $switching) + $leakage}]
   }
   return $total
 }
@@ -76,28 +70,16 @@ if {$level eq "tracker"} {
   set_power_activity -pins $flop_outputs -activity 1.0 -clock $clock -duty 0.5
   report_split shifting $factor
   foreach {label window_factor} [list shifting $factor quiet 0.0] {
-    set watts [charge_window $window_factor]
-    puts [format "WINDOWPOWER %s %.6e" $label $watts]
-    report_drop $label {} $directory
+    puts [format "WINDOWPOWER %s %.6e" $label [window_power $window_factor]]
   }
 } else {
   # TOP
-  set blocks [lsort [lmap inst [macro_instances] {
-    if {[[$inst getMaster] getName] ne "tracker"} continue
-    $inst getName
-  }]]
+  # The partitions are left out, and the views add their own figures.
   foreach label {top part0 part1 part2 part3} {
     set clock [start_clock [expr {$label eq "top" ? "scan_clk_top" : "scan_clk_$label"}]]
     set activity [expr {$label eq "top" ? 1.0 : 0.0}]
     set_power_activity -pins $flop_outputs -activity $activity -clock $clock -duty 0.5
-    set watts [charge_window $factor]
     report_split $label $factor
-    foreach block $blocks {
-      set block_watts [expr {$label eq "part[string index $block end]" ? $::env(SHIFTING_W) : $::env(QUIET_W)}]
-      set_pdnsim_inst_power -inst $block -power $block_watts
-      set watts [expr {$watts + $block_watts}]
-    }
-    puts [format "WINDOWPOWER %s %.6e" $label $watts]
-    report_drop $label $blocks $directory
+    puts [format "WINDOWPOWER %s %.6e" $label [window_power $factor]]
   }
 }
