@@ -252,9 +252,10 @@ built, and its findings V1 to V6 were applied after it.
      - A count in fixed windows could charge late toggles to the next
        window, and leaves out glitches, internal power and leakage.
      - moderate
-     - Without cell delays every toggle falls at its edge. Internal power
-       and leakage come from the power analysis of each window. Glitches
-       stay out, and the propagated bound is reported beside the count.
+     - The simulation runs with the routed delays at SS, so glitches
+       count, and no toggle was seen to spill into the next window.
+       Internal power and leakage come from the power analysis of each
+       window, and the propagated figure is printed beside the count.
      - own check ``shift_ir``
    * - V4
      - The path from ``scan_en`` to the macro enables is a constant in

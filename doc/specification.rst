@@ -505,21 +505,23 @@ in function.
 
 The shift-window power comes from a gate-level simulation of shift on the
 routed netlists with the chains stitched, in shift mode on the five scan
-clocks. It runs once with every chain loaded with an alternating pattern,
-so that every flop toggles in each shift cycle, and once for each of three
-random fills. The toggles of every net are counted in the 2 ns window of
-each shift edge (the top's from 0 to 2 ns of the 10 ns period, P0's from 2
-to 4 ns and so on), and each window's power is the energy switched in it
-over 2 ns. In each window the worst pattern sets the figure. The figure
-that propagates an activity of 1.0 from every flop through the logic is
-kept as a bound, since it treats correlated inputs as independent.
+clocks, with each level's routed delays at SS. It runs once with every
+chain loaded with an alternating pattern, so that every flop toggles in
+each shift cycle, and once for each of three seeded random fills. The
+toggles of every net are counted in the 2 ns window of each shift edge
+(the top's from 0 to 2 ns of the 10 ns period, P0's from 2 to 4 ns and so
+on), and each window's power is the energy switched in it over 2 ns, with
+the cells' internal power and leakage from the power analysis. In each
+window each level takes the fill that gives it the most power. The SRAM
+models start from defined words and hold their outputs between reads, so
+that no net behind them stays unknown.
 
-The count carries no cell delays, so every toggle falls at its edge. The
-clock trees' insertion is a few hundred picoseconds and a shift path
-settles in well under 1 ns, so the real toggles of an edge also end within
-its window. Glitches are left out. The power analysis of each window adds
-the cells' internal power and leakage to the counted toggles. Four fills do
-not prove a worst case, so the bound is reported beside them.
+With delays, a shifting partition switches about half as many nets again
+as without (glitches), and no toggle of an edge spills into the next
+window. The figure that propagates an activity of 1.0 from every flop
+through the logic is printed beside it. It is not a bound, because in the
+top's window it counts the partitions as leaking only, and four fills do
+not prove a worst case.
 
 ``scan_en`` is timed as a constant in every mode. It must settle at least
 one shift period before the capture edge and stay low until the capture
