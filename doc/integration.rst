@@ -280,9 +280,10 @@ arbitrary state.
 Power
 -----
 
-The block is fed from one bump array on a 50 um pitch, centred on the die,
-with VDD and VSS alternating as a checkerboard. The bump list in the views
-gives each bump's net and position. The grid uses these layers.
+The block is fed from one bump array of 6 x 4 bumps on a 50 um pitch,
+centred on the die, with VDD and VSS alternating as a checkerboard (12 of
+each). The pads are 16 um square and the first bump is at (33.4, 24.1) um.
+The bump list in the views gives each bump's name, net and position. The grid uses these layers.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +305,8 @@ gives each bump's net and position. The grid uses these layers.
      - 0.544 um at a 10.8 um pitch, over the partitions' M6 pins
    * - top
      - M8, M9
-     - 1.6 um straps in groups 5.4 um apart, two on M8 at a 25 um pitch and
-       three on M9 under each bump
+     - 1.6 um straps at a 5.4 um pitch for each rail over the whole die,
+       VDD and VSS side by side, three straps of its net under each bump
 
 The drop budget is split between the levels, 1.8% for the top and 0.6% for
 each partition at workload power. Drop is linear in current, so the 2.4% of
@@ -387,40 +388,49 @@ are to be repeated on the array above.
 Views
 -----
 
-Every view is written into ``build/views/``.
+We deliver both levels from their final layouts. ``make views`` writes
+them into ``build/views/`` and ``make views-check`` reads them back: the
+abstracts and Liberty views in the layout tool and in STA, and the
+constraints in STA on the final netlists with their parasitics, with no
+object left unmatched. The partition's abstract and timing views are the
+ones that the top was built and signed off against. Each Liberty view was
+written with one corner loaded and without input driving cells. The
+constraints are the sign-off modes with every port budget resolved, so
+they read without the sign-off command's procedures. ASAP7 has one set of
+extraction rules, so the parasitics of every corner are the same
+extraction. The top's timing view covers func operation only, and the scan
+clocks are plain inputs in it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-     - target
-   * - GDS
-     - the routed top merged with the partitions' layout, with the
-       memories as abstracts because the kit has no layout for them
-     - ``make views``
-   * - LEF
-     - abstract of the block with its pins and blockages
-     - ``make views``
-   * - Liberty
-     - timing model at SS, TT and FF (estimates through the memories)
-     - ``make views``
+     - files
+   * - merged layout (memories as abstracts, the kit has no layout for them)
+     - ``chest.gds``
+   * - abstracts
+     - ``tracker.lef``, ``chest.lef``
+   * - timing views at SS, TT and FF (estimates through the memories)
+     - ``tracker_slow.lib``, ``tracker_typical.lib``, ``tracker_fast.lib``,
+       ``chest_slow.lib``, ``chest_typical.lib``, ``chest_fast.lib``
    * - netlists
-     - the routed netlist with and without physical cells
-     - ``make views``
-   * - SPEF
-     - parasitics of the routed top, one file per corner
-     - ``make views``
-   * - SDC
-     - the constraints resolved for func, shift and capture
-     - ``make views``
+     - ``tracker.v``, ``chest.v`` (no fill or tap cells),
+       ``tracker_physical.v``, ``chest_physical.v``
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
    * - bumps
-     - net, layer and position of every bump
-     - ``make views``
-   * - power
-     - the shift-window, full-load and idle power used for the drop
-       checks
-     - ``make power-views``
+     - ``chest_bumps.txt`` (name, net, centre and pad size in um) and
+       ``chest_bump_feeds.txt`` (the feed points on M9 under each pad)
+   * - checksums
+     - ``md5sums.txt``
+
+The power used for the drop checks is a view of its own. ``make
+power-views`` writes into ``build/own/final/views/`` the power of every
+instance in each of the five shift windows (the partition as one block at
+the top), at 1.25 times full load and at idle. Each file names its
+activity source and the fill that set it.
 
 What the chip supplies
 ----------------------
