@@ -74,3 +74,33 @@ Runs
      - 0
      - 7,518
      - ``r06_top_signoff.rst``
+   * - R07
+     - chest
+     - power and drop only, on one bump array
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``r07_bump_array.rst``
+   * - R08
+     - both
+     - own timing, partition timing sign-off
+     - +14.0 (tracker), +8.1 (flat)
+     - 0
+     - +7.3 (tracker), +7.7 (flat, shift FF)
+     - 0
+     - n/a
+     - n/a
+     - ``r08_clock_structure.rst``
+   * - R09
+     - both
+     - own drop checks on gate-level shift activity
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r09_shift_windows.rst``
