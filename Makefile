@@ -205,4 +205,4 @@ signoff-levels:
 signoff-own:
 	-$(MAKE) -k own-checks own-timing TIMING_TRACKER_SIGNOFF= TIMING_CHEST_SIGNOFF= > build/status/own.log 2>&1; \
 	  echo $$? > build/status/own
-	-$(MAKE) views views-check > build/status/views.log 2>&1; echo $$? > build/status/views
+	-{ $(MAKE) views && $(MAKE) views-check; } > build/status/views.log 2>&1; echo $$? > build/status/views
