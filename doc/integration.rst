@@ -6,8 +6,8 @@ carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
 in a 2x2 array, with the top's own logic in strips round them: the skew
 buffers on the west side, the LLR merge on the east side, the estimate
 router on the north side and the ring, clocking and test logic on the south
-side. The die is about 317 x 198 um (62,798 um2 in R06) and holds 125,385
-placed standard cells (R04) and twelve memories, four 256x128 in the west
+side. The die is 316.9 x 198.2 um (62,798 um2) and holds 125,358
+standard cells (R10) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
 We give here what a chip team needs to place the block, feed it and test
@@ -93,14 +93,14 @@ derate on cells and wires (10% on the memories).
      - result
      - run
    * - top, its partitions by their views
-     - setup +45.2 ps (func SS), hold +7.1 ps (shift and capture FF)
-     - R06
+     - setup +77.5 ps (func SS), hold +6.4 ps (shift and capture FF)
+     - R10
    * - partition
-     - setup +29.1 ps (func SS), hold +8.1 ps (FF)
-     - R02
+     - setup +14.0 ps (func SS), hold +7.3 ps (FF)
+     - R10
    * - flat across the hierarchy
-     - setup +21.4 ps (func SS), hold +2.1 ps (func FF)
-     - R04
+     - setup +8.1 ps (func SS), hold +7.7 ps (shift FF)
+     - R10
 
 Clocks and modes
 ----------------
@@ -136,8 +136,8 @@ Clocks and modes
 
 All clocks have a 50% duty cycle. The scan clocks share one period, and
 each partition's edge must follow the previous clock's by 2 ns, with the
-top's edge 2 ns after partition 3's. Adjacent edges are at least 1.741 ns
-apart at the flops (top to P0 at SS, R04), against the required 1.6 ns.
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.786 ns
+apart at the flops (P0 to P1 at SS, R10), against the required 1.6 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -240,7 +240,7 @@ Rates and back-pressure
 Scan
 ----
 
-The block has 67 chains of 352 to 356 flops (R04). ``scan_in`` and
+The block has 67 chains of 352 to 356 flops (R10). ``scan_in`` and
 ``scan_out`` are 67 bits wide, with their pins on the south edge.
 
 .. list-table::
@@ -312,11 +312,11 @@ The drop budget is split between the levels, 1.8% for the top and 0.6% for
 each partition at workload power. Drop is linear in current, so the 2.4% of
 the two levels at workload power is the 3% of the whole hierarchy at 1.25
 times full load. The shift windows have a 3% budget of their own. The
-figures below are in
-percent of the SS supply (0.63 V), with ideal supplies at the bumps, so the
-package and the chip's own distribution come on top. The hierarchy figure
-counts 2.0 mW for each memory. All of them rest on the memories' typical
-views and are estimates.
+sign-off figures are in percent of the TT supply (0.7 V), the own checks'
+in percent of the SS supply (0.63 V), all with ideal supplies at the
+bumps, so the package and the chip's own distribution come on top. The
+hierarchy figure counts 2.0 mW for each memory. All of them rest on the
+memories' typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -329,23 +329,23 @@ views and are estimates.
    * - top grid
      - 1.8%
      - workload
-     - VDD within it, VSS 2.27% (open)
-     - R03
+     - VDD 1.62%, VSS 1.35%
+     - R10
    * - partition grid
      - 0.6%
      - workload
-     - 0.25%
-     - R02
+     - VDD 0.18%, VSS 0.23%
+     - R10
    * - bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 2.30%
-     - R05
+     - 1.87% (P3 VDD)
+     - R10
    * - each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 4.67% in the partition 3 window (open)
-     - R05
+     - 1.20% (top window)
+     - R10
 
 .. list-table:: Power
    :header-rows: 1
@@ -355,35 +355,32 @@ views and are estimates.
      - corner
      - run
    * - idle (clock running, no samples or estimates), standard cells
-     - 3.003 mW
+     - 2.56 mW
      - SS
-     - R04
+     - R10
    * - full load, standard cells
-     - 49.739 mW
+     - 48.02 mW
      - SS
-     - R04
+     - R10
    * - workload, whole block with memories (estimate)
-     - 111.06 mW, of which 18.21 mW for each partition
+     - 110.99 mW, of which 18.14 mW for each partition
      - TT
-     - R06
+     - R10
    * - shift window of ``scan_clk_top``
-     - 32.33 mW over 2.0 ns
+     - 34.98 mW over 2.0 ns
      - SS
-     - R05
-   * - shift window of ``scan_clk_part0``
-     - 35.98 mW over 2.0 ns
+     - R10
+   * - shift window of ``scan_clk_part0`` to ``scan_clk_part3``
+     - 16.64, 21.99, 16.71 and 16.67 mW over 2.0 ns
      - SS
-     - R05
-   * - shift window of ``scan_clk_part3``
-     - 35.97 mW over 2.0 ns
-     - SS
-     - R05
+     - R10
 
-The shift windows count every flop of the window's clock toggling in each
-shift cycle, which is the worst case. The record does not list the windows
-of partitions 1 and 2 apart. The IR figures of R03 and R05 were taken on
-the earlier bump rows, with the VSS rows half a pitch off the VDD rows, and
-are to be repeated on the array above.
+The shift windows come from gate-level shift runs of the routed netlists
+with their delays, an alternating fill and three random fills, each level
+taking its worst fill in each window. The P1 window also holds the falling
+edge of the top's scan clock. ``scan_en`` is timed as a constant in every
+mode, and must settle at least one shift period before the capture edge,
+because it also holds the memories' enables off in shift.
 
 Views
 -----
@@ -451,10 +448,19 @@ What the chip supplies
 Open items
 ----------
 
-- The top's VSS drop is 2.27% against its 1.8% (R03).
-- The shift-window drop is 4.67% against 3% with every flop toggling
-  (R05). Patterns with a fill that repeats the last care bit would toggle
-  fewer flops, and the block has no gating of its own for shift.
-- The clock-pin slew at the inputs of the top's scan-clock selects is
-  81.6 ps against 60 ps at TT (R04), on the wires from the scan-clock pins.
-  The register clock pins are at 27.0 ps.
+Nothing is open at sign-off (R10). The known weaknesses are these:
+
+- Hold margins are thin, +6.4 ps at the partitions' scan inputs in shift
+  and +7.3 ps inside the partition, on top of the 8 ps hold uncertainty.
+- Every figure through a memory and every drop figure rests on the
+  memories' typical-only views.
+- The clock selects are plain AO22 cells, not glitch-free, so
+  ``test_mode`` must change only with the clocks stopped.
+- Every scan stage inverts, so the pattern generator must take each
+  chain's parity from its length.
+- An enabled carrier that gets no samples holds back release for its whole
+  partition until the watermark, which sets the overflow bit. Unused
+  carriers should be disabled.
+- A ring packet that straddles the end of a ring reset is misframed until
+  the next idle cycle. The previous node should stay idle until three ring
+  cycles after the reset is released.
