@@ -266,6 +266,28 @@ in each skew buffer. One lane gives 72,000 cells in all, so two lanes stay
 nearest to the planned 118,000 instances as well as being the only build
 that carries 32 carriers.
 
+.. list-table:: Cells, planned and measured (R10)
+   :header-rows: 1
+
+   * - level
+     - planned
+     - after synthesis
+     - routed
+   * - partition (each)
+     - 26,000
+     - 18,591
+     - 21,098
+   * - top, own logic
+     - 14,000
+     - 30,131
+     - 40,966
+   * - all levels
+     - 118,000
+     - 104,423
+     - 125,358
+
+The sign-off limit on each level's cells is twice its planned size.
+
 Floorplan
 ---------
 

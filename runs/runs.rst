@@ -104,3 +104,13 @@ Runs
      - n/a
      - n/a
      - ``r09_shift_windows.rst``
+   * - R10
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, release runs
+     - +14.0 (tracker), +77.5 (chest), +8.1 (flat)
+     - 0
+     - +7.3 (tracker), +6.4 (chest), +7.7 (flat)
+     - 0
+     - 0
+     - 3,020 / 7,412
+     - ``r10_make_signoff.rst``
