@@ -110,6 +110,12 @@ other. The views and their read-back were then run again on the same build
     views-check: chest func fast setup 262.73 hold 8.45 (ps)
     views-check: PASS
 
+The read-back was seen to fail once on each of three spoiled views
+(``make views-check-cases`` on the layouts of R06, while the target was
+written): an SDC naming a pin that does not exist, an empty Liberty file,
+and an SDC whose driving cells name the slow library at the other
+corners. Each failed with its own message.
+
 Every timing figure through an SRAM, the macros' power and every drop
 figure rest on the SRAMs' typical-only views and are estimates. The own
 drop checks run at SS (0.63 V), the sign-off drop at TT (0.7 V).
