@@ -36,8 +36,6 @@ switch $sdc_mode {
   capture {
     # Clock muxes pass the staggered scan clocks
     set_case_analysis 1 [get_ports test_mode]
-    # Functional data into every flop
-    set_case_analysis 0 [get_ports scan_en]
   }
 }
 
@@ -120,6 +118,18 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
   budget_inputs $scan_outside [expr {$scan_share * $core_clock_period}] [get_ports "scan_in\[$bit\]"]
   budget_outputs $scan_outside [expr {$scan_share * $core_clock_period}] [get_ports "scan_out\[$bit\]"]
 }
+# SCAN ENABLE
+# The tester switches scan_en between shift and capture in a window after
+# scan_clk_part3's rising edge, the last of the five edges in a period, so
+# that every level takes the new value at its next edge (Helvite-CHEST
+# specification, Scan enable timing). In shift it is held high.
+set scan_enable_early 500.0             ;# ps after the edge at the port
+set scan_enable_late 1300.0             ;# ps
+if {$sdc_mode eq "capture"} {
+  set_input_delay -clock scan_clk_part3 -max $scan_enable_late [get_ports scan_en]
+  set_input_delay -clock scan_clk_part3 -min $scan_enable_early [get_ports scan_en]
+}
+
 # test_mode selects the clock muxes and is held through a test. It gets no
 # delay in the flow, where one counted from the tree that it selects would
 # loop through the tree. Its nets still get repairs for slew.

@@ -26,8 +26,6 @@ switch $sdc_mode {
   capture {
     # Test logic on
     set_case_analysis 1 [get_ports test_mode]
-    # Functional data into every flop
-    set_case_analysis 0 [get_ports scan_en]
   }
 }
 
@@ -85,8 +83,10 @@ budget_inputs $outside [expr {$port_share * $period}] \
 # TEST
 budget_inputs $outside [expr {$port_share * $period}] [get_ports scan_in*]
 budget_outputs $outside [expr {$port_share * $period}] [get_ports scan_out*]
-if {$sdc_mode eq "flow"} {
+if {$sdc_mode in {flow capture}} {
   budget_inputs $outside [expr {$port_share * $period}] [get_ports scan_en]
+}
+if {$sdc_mode eq "flow"} {
   # test_mode is set before a test and then held, so it counts as settled
   # at the clock edge.
   budget_inputs $outside 0 [get_ports test_mode]
