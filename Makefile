@@ -9,6 +9,7 @@ CHEST_RTL ?= $(call rtl_files,design.json)
 FLOW_COMMON = flow/setup.tcl flow/tracker.tcl flow/chest.tcl tools/pnr_hooks.tcl
 TRACKER_SDC = constraints/tracker_common.sdc constraints/tracker_flow.sdc
 CHEST_SDC = constraints/chest_common.sdc constraints/chest_flow.sdc
+MODE_SDC = constraints/$(1)_common.sdc $(foreach mode,func shift capture,constraints/$(1)_$(mode).sdc)
 
 .PHONY: all synth-tracker synth-chest floorplan-tracker floorplan-chest place-tracker place-chest \
         cts-tracker cts-chest route-tracker route-chest finish-tracker finish-chest eco-tracker eco-chest \
@@ -71,7 +72,7 @@ floorplan-chest: build/chest/floorplan.def
 PLACE_FLOW = $(FLOW_COMMON) flow/place.tcl flow/clock_cells.tcl flow/scan_stitch.tcl
 
 build/%/place.stamp: build/%/floorplan.def FORCE
-	$(call stamp,build/$*/floorplan.def $(PLACE_FLOW) constraints/$*_common.sdc constraints/$*_flow.sdc,$(PNR))
+	$(call stamp,build/$*/floorplan.def $(PLACE_FLOW) $(call MODE_SDC,$*),$(PNR))
 build/%/place.def: build/%/place.stamp
 	LEVEL=$* $(PNR) flow/place.tcl > build/$*/place.log 2>&1
 
@@ -79,19 +80,21 @@ place-tracker: build/tracker/place.def
 place-chest: build/chest/place.def
 
 # CLOCK TREE
+# The tree is built on the functional clocks of the flow constraints, and
+# repaired in a session of its own in every sign-off mode.
 build/%/cts.stamp: build/%/place.def FORCE
-	$(call stamp,build/$*/place.def $(FLOW_COMMON) flow/cts.tcl flow/clock_cells.tcl constraints/$*_common.sdc \
-	  constraints/$*_flow.sdc,$(PNR))
+	$(call stamp,build/$*/place.def $(FLOW_COMMON) flow/cts.tcl flow/cts_repair.tcl flow/clock_cells.tcl \
+	  constraints/$*_flow.sdc $(call MODE_SDC,$*),$(PNR))
 build/%/cts.def: build/%/cts.stamp
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
+	LEVEL=$* $(PNR) flow/cts_repair.tcl > build/$*/cts_repair.log 2>&1
 
 cts-tracker: build/tracker/cts.def
 cts-chest: build/chest/cts.def
 
 # ROUTING
 build/%/route.stamp: build/%/cts.def FORCE
-	$(call stamp,build/$*/cts.def $(FLOW_COMMON) flow/route.tcl constraints/$*_common.sdc \
-	  constraints/$*_flow.sdc,$(PNR))
+	$(call stamp,build/$*/cts.def $(FLOW_COMMON) flow/route.tcl $(call MODE_SDC,$*),$(PNR))
 build/%/route.def: build/%/route.stamp
 	LEVEL=$* $(PNR) flow/route.tcl > build/$*/route.log 2>&1
 

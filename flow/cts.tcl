@@ -202,21 +202,4 @@ foreach {late early} [expr {[info exists matched_trees] ? $matched_trees : {}}] 
           [mean_clock_arrival $late slow] [mean_clock_arrival $early slow] $early]
 }
 
-# PORT BUDGETS
-# The port delays count from the mean arrival of the built tree, so the
-# constraints are read again now that it stands.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# REPAIR
-repair_design
-repair_timing -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
-detailed_placement
-check_placement
-
-# REPORTS
-estimate_parasitics -placement
-stage_reports cts
-
-write_stage cts
+write_stage cts_tree

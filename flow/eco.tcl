@@ -36,10 +36,14 @@ proc state {} {
   list [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]
 }
 
+# STARTING POINT
+stage_reports eco_start
+
 # ROUNDS
 # Each round repairs on extracted wires, routes what changed and extracts
 # again, until nothing is left under the margins.
 set block [ord::get_db_block]
+set added_total 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [state] setup hold limits
   puts [format "eco: round %d, setup %.2f ps, hold %.2f ps, %d limit violations" $round $setup $hold $limits]
@@ -66,6 +70,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
       -buffer_name eco_hold -net_name eco_hold
   }
+
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  incr added_total $added
+  puts "eco: round $round, $added cells added, $resized resized"
 
   # PLACEMENT
   # Cells that kept their size and place are locked, so only new and resized
@@ -115,5 +132,5 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-puts [format "eco: final, setup %.2f ps, hold %.2f ps, %d limit violations" {*}[state]]
+puts [format "eco: final, setup %.2f ps, hold %.2f ps, %d limit violations, %d cells added" {*}[state] $added_total]
 stage_reports final

@@ -1,5 +1,8 @@
 source flow/setup.tcl
-load_design $build_dir/floorplan.odb
+# Placement is timed in every sign-off mode at the slow corner, so that the
+# scan clocks and scan_en are timed as well as the functional clocks.
+load_modes $build_dir/floorplan.odb $flow_modes slow
+read_modes $flow_modes
 
 # CLOCK CELLS
 source flow/clock_cells.tcl

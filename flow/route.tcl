@@ -1,15 +1,15 @@
 source flow/setup.tcl
-# Port delays count from the tree's mean arrival from here on.
+# Every sign-off mode at both corners. Port delays count from the tree's
+# mean arrival, so the constraints are read once the wires are estimated.
 set ::clock_tree_built 1
-load_design $build_dir/cts.odb {slow fast}
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
+load_modes $build_dir/cts.odb $flow_modes {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # GLOBAL ROUTE
 global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
+read_modes $flow_modes
 stage_reports global_route
 
 # REPAIR ON GLOBAL ROUTES

@@ -93,6 +93,23 @@ proc load_modes {from modes corners} {
   }
 }
 
+# The sign-off modes' constraints, one mode each. Once the tree stands,
+# every clock of every mode is propagated.
+set flow_modes {func shift capture}
+
+proc read_modes {modes} {
+  global design
+  foreach mode $modes {
+    read_sdc -mode $mode constraints/${design}_$mode.sdc
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode $modes {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+
 proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
