@@ -83,10 +83,14 @@ budget_inputs $outside [expr {$port_share * $period}] \
 # TEST
 budget_inputs $outside [expr {$port_share * $period}] [get_ports scan_in*]
 budget_outputs $outside [expr {$port_share * $period}] [get_ports scan_out*]
-if {$sdc_mode in {flow capture}} {
-  budget_inputs $outside [expr {$port_share * $period}] [get_ports scan_en]
+# In capture the top passes scan_en on up to 8 ns after this partition's
+# edge, for partition 0, whose edge comes first (Helvite-CHEST
+# specification, Scan enable timing).
+if {$sdc_mode eq "capture"} {
+  budget_inputs $outside 8000 [get_ports scan_en]
 }
 if {$sdc_mode eq "flow"} {
+  budget_inputs $outside [expr {$port_share * $period}] [get_ports scan_en]
   # test_mode is set before a test and then held, so it counts as settled
   # at the clock edge.
   budget_inputs $outside 0 [get_ports test_mode]

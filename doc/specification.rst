@@ -545,10 +545,42 @@ through the logic is printed beside it. It is not a bound, because in the
 top's window it counts the partitions as leaking only, and four fills do
 not prove a worst case.
 
-``scan_en`` is timed as a constant in every mode. It must settle at least
-one shift period before the capture edge and stay low until the capture
-edge has passed, so that the macros are enabled exactly when capture
-needs them.
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` switches between shift and capture with the scan clocks
+running. The tester drives it from the rising edge of ``scan_clk_part3``,
+the last of the five edges in a period, and the new value reaches the
+block's pin between 0.5 and 1.3 ns after that edge at the pin. Every level
+takes it at its next edge: the top at ``scan_clk_top`` 2 ns after the
+``scan_clk_part3`` edge, and partitions 0 to 3 at their edges 4 to 10 ns
+after it. A capture cycle is therefore the same period at every level, in
+the same staggered order as a shift cycle, and the memories are enabled
+exactly in the capture cycle.
+
+Capture mode times ``scan_en`` with this window, at SS and FF and for both
+of its edges, to every scan multiplexer select, clock-gate test enable and
+SRAM enable gate of both levels. Shift mode holds it at 1. The window's
+bounds come from its two tightest ends:
+
+- Setup at the top. The top's flops take the new value at the
+  ``scan_clk_top`` edge 2 ns after the launching edge, less the top's
+  ``scan_en`` tree, 30 ps of uncertainty and the flops' setup.
+- Hold at partition 3. Its flops are clocked by the edge that launches the
+  window, which reaches them through the top's mux and the partition's
+  tree. The new value must arrive after that edge plus the hold
+  uncertainty, or the partition would take it a period early.
+
+Driving ``scan_en`` from ``scan_clk_top`` instead would let the partitions
+take a change in the same period and the top one period later, so the
+levels would capture in different periods. Stopping the clocks to switch
+it is not needed.
+
+At the partition the only clock is ``clk``. Its capture constraints allow
+``scan_en`` to arrive up to 8 ns after the partition's clock edge, because
+the top passes it to partition 0 about 7.4 ns after that partition's edge
+(6 ns of stagger, the window and the top's tree), and no earlier than that
+edge, which partition 3 sees at the start of the window.
 
 Budgets
 -------
@@ -556,6 +588,9 @@ Budgets
 - Port budgets, in func mode from the mean clock arrival at the registers:
   samples 400 ps, estimates 450 ps, LLRs 500 ps, ring 4 ns, applied to the
   ports of an interface in both directions.
+- ``scan_en`` in capture: 0.5 to 1.3 ns after the edge of
+  ``scan_clk_part3`` at the top's pin, and 0 to 8 ns after the partition's
+  clock edge at its pin (Scan enable timing).
 - Uncertainty 30 ps for setup and 8 ps for hold on every clock, 5% OCV,
   SS and FF, every mode. SLVT at most 32% of cells over all levels.
 - In shift, adjacent edges (top to P0 up to P3, and P3 to the next top
