@@ -29,7 +29,7 @@ SLEW_CORNERS ?= SS TT FF
 SLEW_TRACKER_SDC ?= constraints/tracker_%.sdc
 SLEW_CHEST_SDC ?= $(TIMING_SDC)
 
-.PHONY: own-timing flat-timing shift-separation clock-slew
+.PHONY: own-timing flat-timing shift-separation clock-slew scan-enable scan-enable-cases
 
 # PARASITICS
 # A sign-off run's own extraction of a corner is taken where that run's
@@ -95,9 +95,31 @@ clock-slew:
 	  tclsh scripts/clock_slew.tcl || status=1; \
 	exit $$status
 
-# ALL THREE
+# SCAN ENABLE
+# Each level in capture mode: every select, test enable and SRAM enable has
+# a timed path from scan_en, and its arrival window is printed.
+SCAN_ENABLE_CORNERS ?= SS FF
+scan_enable_session = LEVEL=$(1) CORNER=$(2) $(3) $(TIMING_TOOL) scripts/scan_enable.tcl \
+  > $(TIMING_DIR)/scan_enable/$(1)_$(2).log 2>&1 || status=1; \
+  grep -h -e '^scan-enable: ' -e '^Error' $(TIMING_DIR)/scan_enable/$(1)_$(2).log;
+
+scan-enable:
+	@rm -rf $(TIMING_DIR)/scan_enable && mkdir -p $(TIMING_DIR)/scan_enable
+	@status=0; \
+	$(foreach level,tracker chest,$(foreach corner,$(SCAN_ENABLE_CORNERS),\
+	  $(call scan_enable_session,$(level),$(corner)))) \
+	echo "scan-enable: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# A capture mode that holds scan_en constant must fail.
+scan-enable-cases:
+	@rm -rf $(TIMING_DIR)/scan_enable && mkdir -p $(TIMING_DIR)/scan_enable
+	@status=0; $(call scan_enable_session,chest,SS,CAPTURE_SDC=tests/cases/capture_scan_en_constant.sdc) \
+	if [ $$status = 0 ]; then echo "scan-enable-cases: FAIL, the constant scan_en passed"; exit 1; fi; \
+	echo "scan-enable-cases: PASS, the constant scan_en failed"
+
+# ALL FOUR
 # Each runs even after another has failed, and the target fails at the end.
 own-timing:
-	@status=0; for target in flat-timing shift-separation clock-slew; do \
+	@status=0; for target in flat-timing shift-separation clock-slew scan-enable; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
