@@ -9,7 +9,7 @@ CHEST_RTL ?= $(call rtl_files,design.json)
 FLOW_COMMON = flow/setup.tcl flow/tracker.tcl flow/chest.tcl tools/pnr_hooks.tcl
 TRACKER_SDC = constraints/tracker_common.sdc constraints/tracker_flow.sdc
 CHEST_SDC = constraints/chest_common.sdc constraints/chest_flow.sdc
-MODE_SDC = constraints/$(1)_common.sdc $(foreach mode,func shift capture,constraints/$(1)_$(mode).sdc)
+MODE_SDC = constraints/$(1)_common.sdc $(foreach mode,func shift capture flow,constraints/$(1)_$(mode).sdc)
 
 .PHONY: all synth-tracker synth-chest floorplan-tracker floorplan-chest place-tracker place-chest \
         cts-tracker cts-chest route-tracker route-chest finish-tracker finish-chest eco-tracker eco-chest \

@@ -93,9 +93,11 @@ proc load_modes {from modes corners} {
   }
 }
 
-# The sign-off modes' constraints, one mode each. Once the tree stands,
-# every clock of every mode is propagated.
-set flow_modes {func shift capture}
+# The sign-off modes' constraints, one mode each, and the flow constraints
+# as a mode of their own. test_mode is constant in every sign-off mode, so
+# only the flow mode times its nets and repairs their slew. Once the tree
+# stands, every clock of every mode is propagated.
+set flow_modes {func shift capture flow}
 
 proc read_modes {modes} {
   global design
