@@ -56,8 +56,6 @@ module tracker_update
   logic [CARRIER_BITS-1:0] carrier_4;
   logic [CARRIER_BITS-1:0] carrier_5;
   logic [CARRIER_BITS-1:0] carrier_6;
-  logic [2:0]              level_i_4;
-  logic [2:0]              level_q_4;
   logic [2:0]              step_4;
   logic [2:0]              step_5;
 
@@ -77,8 +75,6 @@ module tracker_update
     carrier_4 <= entry_carrier;
     carrier_5 <= carrier_4;
     carrier_6 <= carrier_5;
-    level_i_4 <= entry_level_i;
-    level_q_4 <= entry_level_q;
     step_4 <= entry_step;
     step_5 <= step_4;
   end
@@ -131,10 +127,20 @@ module tracker_update
     end
 
     // STAGE 5, E CONJ(X)
+    // Each lane keeps its own copy of the decision levels. A shared pair
+    // selected the partial products of both lanes and gave the partition its
+    // worst setup path.
+    logic        [2:0]  level_i_4;
+    logic        [2:0]  level_q_4;
     logic signed [3:0]  decision_i_4;
     logic signed [3:0]  decision_q_4;
     logic signed [23:0] gradient_i;
     logic signed [23:0] gradient_q;
+
+    always_ff @(posedge clk) begin
+      level_i_4 <= entry_level_i;
+      level_q_4 <= entry_level_q;
+    end
 
     assign decision_i_4 = decision(level_i_4);
     assign decision_q_4 = decision(level_q_4);
