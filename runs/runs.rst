@@ -114,3 +114,13 @@ Runs
      - 0
      - 3,020 / 7,412
      - ``r10_make_signoff.rst``
+   * - R11
+     - tracker
+     - partition layout, timing sign-off checks only
+     - +32.3 (tracker)
+     - 0
+     - +8.7 (tracker)
+     - n/a
+     - 0
+     - 3,017
+     - ``r11_partition_setup.rst``
