@@ -157,7 +157,7 @@ Checks and what is open
   of the partition (setup slack, synthesized cells, timed endpoints) now
   differ from the run table of R10, and the specification's cell table
   still gives R10's figures.
-- The stage-0 operands and the slicer levels keep their shared selects.
+- The stage-0 operands and the slicer levels keep their common selects.
   A copy of the sample registers for each product would change the
   partition's stage 0, and could gain at most about 5 ps before the
   power and slicer groups (+28.9 and +32.8 ps by the router) limit
