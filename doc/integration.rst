@@ -73,10 +73,16 @@ against an outside path of zero delay.
      - bounded inside the block to one core period to the first
        synchronizer stage
    * - south
-     - ``test_mode``, ``scan_en``
+     - ``scan_en``
+     - ``scan_clk_part3``
+     - 0.5 to 1.3 ns
+     - capture only, switched in a window after the clock's edge (Scan
+       enable); held at 1 in shift and at 0 in func
+   * - south
+     - ``test_mode``
      - none
      - static
-     - timed as constants in every mode
+     - held through a test, timed as a constant in every mode
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every clock
 input by a ``BUFx4_ASAP7_75t_R``. Every output is timed with a load of
@@ -269,10 +275,61 @@ The scan flops have only an inverting output, so a chain inverts its data
 once per flop, and the pattern generator must take each chain's parity from
 its length. No chain ends on the first stage of a synchronizer.
 
-``scan_en`` and ``test_mode`` are timed as constants in every mode.
-``scan_en`` must therefore change only while the scan clocks are stopped,
-and be settled at least one scan period (10 ns) before the next edge. A
-load of the longest chain takes 356 shift cycles, or 3.56 us at 100 MHz.
+A load of the longest chain takes 356 shift cycles, or 3.56 us at
+100 MHz.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` switches between shift and capture while the scan clocks run.
+The tester drives it from the rising edge of ``scan_clk_part3``, the last
+of the five edges in a period, and the new value must reach the block's pin
+between 0.5 and 1.3 ns after that edge reaches its pin. The top takes it at
+its next ``scan_clk_top`` edge, 2 ns later, and each partition at its next
+edge, so every level captures in the same period, in the order of a shift
+period. The clocks need not be stopped. The first capture edge after
+``scan_en`` falls is therefore the next ``scan_clk_top`` edge, and the first
+shift edge after it rises likewise.
+
+In shift the constraints hold ``scan_en`` at 1. In capture it is timed from
+the pin to every scan select, clock-gate test enable and SRAM enable gate of
+both levels, at SS and FF and for both edges. Each level builds a buffer
+tree for it from its pin, which repair then sizes.
+
+.. list-table:: Arrival of ``scan_en`` in capture (R12, SS and FF)
+   :header-rows: 1
+
+   * - pin
+     - counted from
+     - earliest
+     - latest
+   * - top, ``scan_en``
+     - ``scan_clk_part3`` at the pin
+     - 0.5 ns
+     - 1.3 ns
+   * - partition 0, ``scan_en``
+     - its clock edge at its pin
+     - 6.51 ns
+     - 7.40 ns
+   * - partition 1, ``scan_en``
+     - its clock edge at its pin
+     - 4.61 ns
+     - 5.54 ns
+   * - partition 2, ``scan_en``
+     - its clock edge at its pin
+     - 2.54 ns
+     - 3.43 ns
+   * - partition 3, ``scan_en``
+     - its clock edge at its pin
+     - 0.55 ns
+     - 1.42 ns
+
+A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
+it, and the top meets that with the window above. The window leaves 558 ps
+of setup at the top's flops and 414 ps of hold at partition 3 (both at SS),
+so on this layout it could open from about 0.1 to 1.85 ns. The tester
+must keep within 0.5 to 1.3 ns, which holds for every layout that passes
+sign-off.
 After a test, return ``test_mode`` to 0 with the clocks stopped, then reset
 both domains and repeat the apply, because scan leaves every register in an
 arbitrary state.
@@ -378,9 +435,8 @@ memories' typical views and are estimates.
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
 taking its worst fill in each window. The P1 window also holds the falling
-edge of the top's scan clock. ``scan_en`` is timed as a constant in every
-mode, and must settle at least one shift period before the capture edge,
-because it also holds the memories' enables off in shift.
+edge of the top's scan clock. ``scan_en`` also holds the memories' enables
+off in shift, so the memories work only in the capture period.
 
 Views
 -----
