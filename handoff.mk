@@ -8,6 +8,7 @@ HANDOFF_DIR = build/handoff
 VIEWS_FROM_FLOW ?= 1
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift capture
+VIEWS_TEST_MODES = shift capture
 STA ?= sta -no_init -exit
 PYTHON_EXE ?= python3
 
@@ -17,14 +18,16 @@ TRACKER_LIBS = $(foreach corner,$(VIEWS_CORNERS),build/tracker/tracker_$(corner)
 level_views = $(VIEWS_DIR)/$(1).lef $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1)_physical.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)_$(corner).lib $(VIEWS_DIR)/$(1)_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(1)_$(mode).sdc)
+TEST_VIEWS = $(foreach mode,$(VIEWS_TEST_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/chest_$(mode)_$(corner).lib))
 VIEWS_FILES = $(VIEWS_DIR)/chest.gds $(VIEWS_DIR)/chest_bumps.txt $(VIEWS_DIR)/chest_bump_feeds.txt \
-  $(call level_views,tracker) $(call level_views,chest)
+  $(call level_views,tracker) $(call level_views,chest) $(TEST_VIEWS)
 
 .PHONY: views views-check views-check-cases
 
 views: $(VIEWS_DIR)/md5sums.txt
 
-$(VIEWS_DIR)/md5sums.txt: $(HANDOFF_DIR)/copy.done $(VIEWS_DIR)/chest.lef $(VIEWS_DIR)/tracker.v $(VIEWS_DIR)/chest.v
+$(VIEWS_DIR)/md5sums.txt: $(HANDOFF_DIR)/copy.done $(VIEWS_DIR)/chest.lef $(VIEWS_DIR)/tracker.v $(VIEWS_DIR)/chest.v \
+  $(foreach mode,$(VIEWS_TEST_MODES),$(HANDOFF_DIR)/chest_model_$(mode).done)
 	cd $(VIEWS_DIR) && md5sum $(notdir $(VIEWS_FILES)) > md5sums.txt
 
 # COPIES
@@ -66,6 +69,32 @@ $(VIEWS_DIR)/chest.lef: $(HANDOFF_DIR)/chest_model.stamp
 	    $(PNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_chest_$$corner.log 2>&1 || exit 1; \
 	done
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/chest_$(corner).lib): $(VIEWS_DIR)/chest.lef ;
+
+# TEST MODE MODELS
+# In shift and capture the five scan clocks are clocks of the top, and each
+# scan port is timed against the clock of its chain, so each test mode gets
+# views of its own, written as the func views are.
+TEST_MODEL_SDCS = $(foreach mode,$(VIEWS_TEST_MODES),$(HANDOFF_DIR)/chest_model_$(mode).sdc)
+TEST_MODEL_STAMPS = $(TEST_MODEL_SDCS:.sdc=.stamp)
+TEST_MODEL_DONE = $(TEST_MODEL_SDCS:.sdc=.done)
+
+$(TEST_MODEL_SDCS): $(HANDOFF_DIR)/chest_model_%.sdc: handoff.mk
+	@mkdir -p $(@D)
+	printf 'set sdc_mode $*\nset sdc_drivers 0\nsource constraints/chest_common.sdc\n' > $@
+
+$(TEST_MODEL_STAMPS): $(HANDOFF_DIR)/chest_model_%.stamp: $(call from_flow,build/chest/final.def build/tracker/tracker.lef) \
+  $(HANDOFF_DIR)/chest_model_%.sdc FORCE
+	$(call stamp,build/chest/final.def build/chest/final.spef $(TRACKER_LIBS) $(HANDOFF_DIR)/chest_model_$*.sdc \
+	  flow/handoff_model.tcl $(FLOW_COMMON) constraints/chest_common.sdc,$(PNR))
+$(TEST_MODEL_DONE): $(HANDOFF_DIR)/chest_model_%.done: $(HANDOFF_DIR)/chest_model_%.stamp
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEWS_CORNERS); do \
+	  LEVEL=chest CORNER=$$corner MODE=$* MODEL_SDC=$(HANDOFF_DIR)/chest_model_$*.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	    $(PNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_chest_$*_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+$(foreach mode,$(VIEWS_TEST_MODES),$(eval $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/chest_$(mode)_$(corner).lib): \
+  $(HANDOFF_DIR)/chest_model_$(mode).done ;))
 
 # CONSTRAINTS AND NETLISTS
 # Each mode's constraints are written as read on the final layout, port

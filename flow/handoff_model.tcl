@@ -1,6 +1,7 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # DESIGN
 # One corner a session, so that the view keeps its own clock-to-output. The
@@ -18,7 +19,10 @@ read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # VIEWS
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-if {$corner eq "slow"} {
+# A test mode's view carries the mode in its name, and the abstract comes
+# with the func views only.
+set view [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $view -cell_name $design $views_dir/$view.lib
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
