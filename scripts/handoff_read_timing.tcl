@@ -8,25 +8,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set misses 0
 
-proc reading {item file command} {
-  sta::redirect_string_begin
-  set failed [catch { uplevel #0 $command } message]
-  set text [sta::redirect_string_end]
-  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $text]
-  if {$failed} { lappend faults $message }
-  verdict $item $file $faults
-}
-
-proc verdict {item file faults} {
-  if {![llength $faults]} {
-    puts "views-check: ok $item $file"
-    return
-  }
-  incr ::misses
-  puts "views-check: MISS $item $file"
-  foreach fault [lrange $faults 0 19] { puts "views-check:   $fault" }
-  if {[llength $faults] > 20} { puts "views-check:   and [expr {[llength $faults] - 20}] more" }
-}
+source scripts/handoff_sta_reading.tcl
 
 # LIBRARIES
 # The kit's own warnings are left to the kit.
@@ -69,12 +51,42 @@ verdict annotation $spef $faults
 # sta keeps one mode a session.
 set sdc $views_dir/${design}_$mode.sdc
 reading sdc $sdc [list read_sdc $sdc]
-# A slack past a second is an end that no clock reaches.
 proc slack {side} {
   set value [sta::worst_slack $side]
   expr {abs($value) < 1e6 ? [format %.2f $value] : "none"}
 }
 puts "views-check: figure $design $mode $corner setup [slack -max] hold [slack -min] (ps)"
+
+# TEST MODE PORTS
+# The port budgets count from the clock's arrival at a pin inside the top,
+# which a chip-level run through the top's own view can't see. The arrival
+# that this run takes at each such pin is given with the slacks, late for
+# -max and early for -min delays, so that the read-back can put it into the
+# delays as a number.
+if {$design eq "chest" && $mode ne "func"} {
+  report_scan_ports $mode
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set references [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text]
+  set measured {}
+  foreach {match clock pin} $references {
+    if {[dict exists $measured $clock,$pin]} continue
+    dict set measured $clock,$pin 1
+    set edge [sta::time_sta_ui [lindex [[sta::find_clock $clock] waveform] 0]]
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times {}
+    foreach side {max min} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path eq "NULL"} {
+        lappend times none
+      } else {
+        lappend times [format %.3f [expr {[sta::time_sta_ui [$path arrival]] - $edge}]]
+      }
+    }
+    puts "views-check: reference $clock late [lindex $times 0] early [lindex $times 1] $pin"
+  }
+}
 
 # OWN VIEW
 # Read last, so that the netlist was linked without it.
