@@ -395,8 +395,101 @@ written with one corner loaded and without input driving cells. The
 constraints are the sign-off modes with every port budget resolved, so
 they read without the sign-off command's procedures. ASAP7 has one set of
 extraction rules, so the parasitics of every corner are the same
-extraction. The top's timing view covers func operation only, and the scan
-clocks are plain inputs in it.
+extraction.
+
+The top has a Liberty view of its own for each mode, and a chip's STA
+loads the view of the mode that it times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - top's Liberty view
+     - clock pins
+   * - func
+     - ``chest_slow.lib``, ``chest_typical.lib``, ``chest_fast.lib``
+     - ``clk``, ``ring_clk``
+   * - shift
+     - ``chest_shift_slow.lib``, ``chest_shift_typical.lib``,
+       ``chest_shift_fast.lib``
+     - the five scan clocks
+   * - capture
+     - ``chest_capture_slow.lib``, ``chest_capture_typical.lib``,
+       ``chest_capture_fast.lib``
+     - the five scan clocks
+
+In the shift and capture views every ``scan_in`` bit has setup and hold
+arcs, and every ``scan_out`` bit a clock-to-output arc, against the clock
+of its chain (``scan_clk_part<p>`` for bits ``8p`` to ``8p+7``,
+``scan_clk_top`` for bits 32 to 66). The capture views also time
+``scan_en`` against all five scan clocks and the data and ring ports
+against ``scan_clk_top``. In shift ``scan_en`` is held at 1 and has no arcs.
+The partition's views are written from its flow constraints, in which
+``scan_en`` is free, and hold the setup and hold arcs of ``scan_in`` and
+``scan_en`` and the clock-to-output arcs of ``scan_out`` against ``clk``.
+The top therefore uses the same partition views in every mode.
+
+A chip's STA with these views must take care of two points:
+
+- The constraints count the port budgets from the clock's arrival at a pin
+  inside the top (the register nearest the mean arrival, or the
+  partition's clock pin for partition chains), which a run that sees the
+  top as one cell can't find. Each such delay must be given as a number,
+  the late arrival at that pin for a ``-max`` delay and the early one for
+  ``-min``, added to an input delay and taken from an output delay. The
+  read-back logs list these arrivals for each mode and corner.
+- The clock-to-output arcs of the views carry no OCV derate, so the 5%
+  derates of the constraints must be applied to them. Without them the
+  scan outputs came out up to 41 ps optimistic in capture at SS.
+
+For each test mode and corner the read-back builds a wrapper module that
+holds the top as one cell of its view, with every port wired to a wrapper
+port of the same name, and times it with the mode's constraints rewritten
+as above. The setup and hold slack of every scan port (and of ``scan_en``
+in capture) is compared with the top's own STA of the same mode and corner
+(the full netlist, the partitions by their views and the final
+parasitics). They must agree within 5 ps or 1% of the slack, whichever is
+larger. The view's tables are interpolated in slew and load, and the
+wrapper sees each port's load through the view's pin capacitance, which
+moved a slack by up to 2.2 ps here. The 1% covers the setup slacks of about
+6 ns. A port that is missing from a run, or has a slack in one run and none
+in the other, fails the check, as do a scan clock that is not a clock pin
+and a missing scan arc.
+
+.. list-table:: Read-back of the R10 layouts through the top's test-mode views
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - TT
+     - FF
+     - verdict
+   * - capture, 135 ports
+     - 1.89 ps (``scan_in[37]`` hold)
+     - 2.17 ps (``scan_in[37]`` hold)
+     - 1.89 ps (``scan_in[37]`` setup)
+     - pass
+   * - shift, partition chains (bits 0 to 31)
+     - 1.51 ps (``scan_in[4]`` hold)
+     - 0.81 ps (``scan_in[4]`` hold)
+     - 0.66 ps (``scan_in[4]`` hold)
+     - pass
+   * - shift, top chains (bits 32 to 66)
+     - not compared
+     - not compared
+     - not compared
+     - fail
+
+The figures are the largest difference between the wrapper and the top's
+own run. The shift comparison fails for the top's own chains, because STA
+finds no rising edge of ``scan_clk_top`` behind the top's root clock gate
+while ``scan_en`` is held at 1. The kit's clock gate model gives the rising
+clock arc only in its arc without a condition, which STA reports as
+disabled by the constant. The own run therefore times none of the top's
+registers in shift, and the port budgets of those chains have no reference
+arrival. The partition's own shift run in STA gives no slack at all, which
+points to the same cause. The layout tool times these paths, and the shift
+views hold their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +503,8 @@ clocks are plain inputs in it.
    * - timing views at SS, TT and FF (estimates through the memories)
      - ``tracker_slow.lib``, ``tracker_typical.lib``, ``tracker_fast.lib``,
        ``chest_slow.lib``, ``chest_typical.lib``, ``chest_fast.lib``
+   * - the top's test-mode timing views at SS, TT and FF
+     - ``chest_shift_CORNER.lib``, ``chest_capture_CORNER.lib``
    * - netlists
      - ``tracker.v``, ``chest.v`` (no fill or tap cells),
        ``tracker_physical.v``, ``chest_physical.v``
