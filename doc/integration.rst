@@ -483,11 +483,13 @@ and a missing scan arc.
 The figures are the largest difference between the wrapper and the top's
 own run. The shift comparison fails for the top's own chains, because STA
 finds no rising edge of ``scan_clk_top`` behind the top's root clock gate
-while ``scan_en`` is held at 1. The kit's clock gate model gives the rising
-clock arc only in its arc without a condition, which STA reports as
-disabled by the constant. The own run therefore times none of the top's
-registers in shift, and the port budgets of those chains have no reference
-arrival. The partition's own shift run in STA gives no slack at all, which
+while ``scan_en`` is held at 1. STA disables a timing arc without a
+condition once another arc between the same pins has a condition that the
+constants make true. The kit's clock gate has its rising CLK to GCLK arc
+only without a condition, and the arc with the condition ``ENA+(!ENA*SE)``
+carries the falling edge alone. The own run therefore times none of the
+top's registers in shift, and the port budgets of those chains have no
+reference arrival. The partition's own shift run in STA gives no slack at all, which
 points to the same cause. The layout tool times these paths, and the shift
 views hold their arcs.
 
