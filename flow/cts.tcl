@@ -90,6 +90,15 @@ foreach port [scan_clock_ports] {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} { set port_buffer [$iterm getInst] }
   }
+  # Placement times the scan clocks as clocks, so it leaves their ports
+  # without the buffer that every other port has.
+  if {$port_buffer eq ""} {
+    insert_buffer -buffer_cell $chain_cell -net [[[$block findBTerm $port] getNet] getName] -location [port_center $port] \
+      -buffer_name ${port}_port -net_name ${port}_port
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} { set port_buffer [$iterm getInst] }
+    }
+  }
   if {$port_buffer eq "" || ![regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
     error "scan clock $port has no port buffer"
   }
