@@ -30,8 +30,11 @@ switch $sdc_mode {
   shift {
     # Clock muxes pass the staggered scan clocks
     set_case_analysis 1 [get_ports test_mode]
-    # Scan multiplexers and clock gates take the chain
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is not held at 1. Held there, STA passes only the falling
+    # edge through the kit's clock gates, whose rising arc gives way to the
+    # conditional one, and no flop behind a gate is timed. Shift is timed
+    # with scan_en switching as in capture, which also times the functional
+    # paths on the scan clocks.
   }
   capture {
     # Clock muxes pass the staggered scan clocks
@@ -122,10 +125,10 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # The tester switches scan_en between shift and capture in a window after
 # scan_clk_part3's rising edge, the last of the five edges in a period, so
 # that every level takes the new value at its next edge (Helvite-CHEST
-# specification, Scan enable timing). In shift it is held high.
+# specification, Scan enable timing).
 set scan_enable_early 500.0             ;# ps after the edge at the port
 set scan_enable_late 1300.0             ;# ps
-if {$sdc_mode eq "capture"} {
+if {$sdc_mode in {shift capture}} {
   set_input_delay -clock scan_clk_part3 -max $scan_enable_late [get_ports scan_en]
   set_input_delay -clock scan_clk_part3 -min $scan_enable_early [get_ports scan_en]
 }

@@ -20,8 +20,8 @@ switch $sdc_mode {
   shift {
     # Test logic on
     set_case_analysis 1 [get_ports test_mode]
-    # Scan multiplexers and clock gates take the chain
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en switches as in capture, because STA would stop the rising
+    # clock edge at the clock gates if it were held at 1.
   }
   capture {
     # Test logic on
@@ -83,10 +83,10 @@ budget_inputs $outside [expr {$port_share * $period}] \
 # TEST
 budget_inputs $outside [expr {$port_share * $period}] [get_ports scan_in*]
 budget_outputs $outside [expr {$port_share * $period}] [get_ports scan_out*]
-# In capture the top passes scan_en on up to 8 ns after this partition's
-# edge, for partition 0, whose edge comes first (Helvite-CHEST
+# In the test modes the top passes scan_en on up to 8 ns after this
+# partition's edge, for partition 0, whose edge comes first (Helvite-CHEST
 # specification, Scan enable timing).
-if {$sdc_mode eq "capture"} {
+if {$sdc_mode in {shift capture}} {
   budget_inputs $outside 8000 [get_ports scan_en]
 }
 if {$sdc_mode eq "flow"} {

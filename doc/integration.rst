@@ -291,9 +291,12 @@ period. The clocks need not be stopped. The first capture edge after
 ``scan_en`` falls is therefore the next ``scan_clk_top`` edge, and the first
 shift edge after it rises likewise.
 
-In shift the constraints hold ``scan_en`` at 1. In capture it is timed from
-the pin to every scan select, clock-gate test enable and SRAM enable gate of
-both levels, at SS and FF and for both edges. Each level builds a buffer
+In both test modes the constraints time ``scan_en`` from the pin with this
+window to every scan select, clock-gate test enable and SRAM enable gate of
+both levels, at SS and FF and for both edges. Shift does not hold it at 1,
+because STA then stops the rising clock edge at the kit's clock gates and
+leaves every flop behind a gate untimed. A chip's STA of shift must do the
+same. Each level builds a buffer
 tree for it from its pin, which repair then sizes.
 
 .. list-table:: Arrival of ``scan_en`` in capture (R12, SS and FF)

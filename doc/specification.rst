@@ -560,8 +560,13 @@ exactly in the capture cycle.
 
 Capture mode times ``scan_en`` with this window, at SS and FF and for both
 of its edges, to every scan multiplexer select, clock-gate test enable and
-SRAM enable gate of both levels. Shift mode holds it at 1. The window's
-bounds come from its two tightest ends:
+SRAM enable gate of both levels. Shift mode times it the same way rather
+than holding it at 1. Held at 1 by case analysis, the kit's clock gates
+pass only the falling clock edge in STA, because their rising arc gives way
+to the conditional arc that the constant enables, and no flop behind a gate
+would be timed in shift. Timed as switching, shift also covers the
+functional paths on the scan clocks, which capture times anyway. The
+window's bounds come from its two tightest ends:
 
 - Setup at the top. The top's flops take the new value at the
   ``scan_clk_top`` edge 2 ns after the launching edge, less the top's
