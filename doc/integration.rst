@@ -482,7 +482,8 @@ arcs, and every ``scan_out`` bit a clock-to-output arc, against the clock
 of its chain (``scan_clk_part<p>`` for bits ``8p`` to ``8p+7``,
 ``scan_clk_top`` for bits 32 to 66). The capture views also time
 ``scan_en`` against all five scan clocks and the data and ring ports
-against ``scan_clk_top``. In shift ``scan_en`` is held at 1 and has no arcs.
+against ``scan_clk_top``. Shift is timed with ``scan_en`` switching, as
+capture is (Scan enable), so the shift views hold the same arcs.
 The partition's views are written from its flow constraints, in which
 ``scan_en`` is free, and hold the setup and hold arcs of ``scan_in`` and
 ``scan_en`` and the clock-to-output arcs of ``scan_out`` against ``clk``.
@@ -515,7 +516,7 @@ moved a slack by up to 2.2 ps here. The 1% covers the setup slacks of about
 in the other, fails the check, as do a scan clock that is not a clock pin
 and a missing scan arc.
 
-.. list-table:: Read-back of the R10 layouts through the top's test-mode views
+.. list-table:: Read-back of the R12 layouts through the top's test-mode views
    :header-rows: 1
 
    * - mode
@@ -523,34 +524,26 @@ and a missing scan arc.
      - TT
      - FF
      - verdict
+   * - shift, 134 ports
+     - 2.29 ps (``scan_in[42]`` hold)
+     - 2.12 ps (``scan_in[42]`` hold)
+     - 1.93 ps (``scan_in[42]`` setup)
+     - pass
    * - capture, 135 ports
-     - 1.89 ps (``scan_in[37]`` hold)
-     - 2.17 ps (``scan_in[37]`` hold)
-     - 1.89 ps (``scan_in[37]`` setup)
+     - 2.29 ps (``scan_in[42]`` hold)
+     - 2.12 ps (``scan_in[42]`` hold)
+     - 1.93 ps (``scan_in[42]`` setup)
      - pass
-   * - shift, partition chains (bits 0 to 31)
-     - 1.51 ps (``scan_in[4]`` hold)
-     - 0.81 ps (``scan_in[4]`` hold)
-     - 0.66 ps (``scan_in[4]`` hold)
-     - pass
-   * - shift, top chains (bits 32 to 66)
-     - not compared
-     - not compared
-     - not compared
-     - fail
 
 The figures are the largest difference between the wrapper and the top's
-own run. The shift comparison fails for the top's own chains, because STA
-finds no rising edge of ``scan_clk_top`` behind the top's root clock gate
-while ``scan_en`` is held at 1. STA disables a timing arc without a
-condition once another arc between the same pins has a condition that the
-constants make true. The kit's clock gate has its rising CLK to GCLK arc
-only without a condition, and the arc with the condition ``ENA+(!ENA*SE)``
-carries the falling edge alone. The own run therefore times none of the
-top's registers in shift, and the port budgets of those chains have no
-reference arrival. The partition's own shift run in STA gives no slack at all, which
-points to the same cause. The layout tool times these paths, and the shift
-views hold their arcs.
+own run. With ``scan_en`` held at 1 in shift, an earlier version of the
+constraints left every flop behind a clock gate untimed in STA, because STA
+disables a timing arc without a condition once another arc between the same
+pins has a condition that the constants make true. The kit's clock gate has
+its rising CLK to GCLK arc only without a condition, and the arc with the
+condition ``ENA+(!ENA*SE)`` carries the falling edge alone. The read-back
+failed on the top's own chains then, which is why shift now times
+``scan_en`` as switching.
 
 .. list-table::
    :header-rows: 1

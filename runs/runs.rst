@@ -124,3 +124,13 @@ Runs
      - 0
      - 3,017
      - ``r11_partition_setup.rst``
+   * - R12
+     - both
+     - layout stages in every mode, scan_en timed, timing and electrical sign-off groups
+     - +46.0 (tracker), +69.6 (chest)
+     - 0
+     - +9.4 (tracker), +8.3 (chest)
+     - 0
+     - n/a
+     - n/a
+     - ``r12_test_mode_timing.rst``
