@@ -262,10 +262,12 @@ built, and its findings V1 to V6 were applied after it.
        every mode and is never timed, and the gate's ``scan_en`` input is
        not observed by capture.
      - minor
-     - ``scan_en`` must settle a shift period before capture. A stuck
+     - ``scan_en`` is timed in both test modes, to the macro enable gates
+       as to every scan select and clock-gate test enable, with a window
+       after the edge of ``scan_clk_part3`` (run record R12). A stuck
        enable gate stops every macro in function, which any functional
        test finds. No observation flop is added.
-     - integration notes
+     - own check ``scan-enable``, sign-off timing
    * - V5
      - The die width was given as 317.1 um and 316.9 um.
      - minor

@@ -82,7 +82,7 @@ against an outside path of zero delay.
      - ``test_mode``
      - none
      - static
-     - held through a test, timed as a constant in every mode
+     - held through a test, fixed by case analysis in every mode
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every clock
 input by a ``BUFx4_ASAP7_75t_R``. Every output is timed with a load of
