@@ -122,15 +122,22 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
   budget_outputs $scan_outside [expr {$scan_share * $core_clock_period}] [get_ports "scan_out\[$bit\]"]
 }
 # SCAN ENABLE
-# The tester switches scan_en between shift and capture in a window after
-# scan_clk_part3's rising edge, the last of the five edges in a period, so
-# that every level takes the new value at its next edge (Helvite-CHEST
-# specification, Scan enable timing).
-set scan_enable_early 500.0             ;# ps after the edge at the port
-set scan_enable_late 1300.0             ;# ps
+# The tester switches scan_en between shift and capture late in the scan
+# period, after the edges of all four partitions and before the top's next
+# edge, so that every level takes the new value at its next edge
+# (Helvite-CHEST specification, Scan enable timing). The window counts from
+# the mean arrival of scan_clk_top at the top's registers, as the other port
+# budgets do.
+set scan_enable_early 8200.0            ;# ps after the edge of scan_clk_top
+set scan_enable_late 8900.0             ;# ps
 if {$sdc_mode in {shift capture}} {
-  set_input_delay -clock scan_clk_part3 -max $scan_enable_late [get_ports scan_en]
-  set_input_delay -clock scan_clk_part3 -min $scan_enable_early [get_ports scan_en]
+  set_input_delay {*}$core_outside -max $scan_enable_late [get_ports scan_en]
+  set_input_delay {*}$core_outside -min $scan_enable_early [get_ports scan_en]
+  # Each partition takes a change in the window at its edge of the next
+  # period, because its edge of the same period comes before the window. Its
+  # hold is checked against that earlier edge.
+  set_multicycle_path -setup 2 -end -from [get_ports scan_en] \
+    -to [get_clocks {scan_clk_part0 scan_clk_part1 scan_clk_part2 scan_clk_part3}]
 }
 
 # test_mode selects the clock muxes and is held through a test. It gets no

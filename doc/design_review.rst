@@ -264,7 +264,7 @@ built, and its findings V1 to V6 were applied after it.
      - minor
      - ``scan_en`` is timed in both test modes, to the macro enable gates
        as to every scan select and clock-gate test enable, with a window
-       after the edge of ``scan_clk_part3`` (run record R12). A stuck
+       late in the scan period (run record R12). A stuck
        enable gate stops every macro in function, which any functional
        test finds. No observation flop is added.
      - own check ``scan-enable``, sign-off timing

@@ -178,8 +178,8 @@ lowers ``smp_ready`` once the skew buffers fill. No LLR is lost.
    * - ``scan_en``
      - in
      - 1
-     - shift enable, switched 0.5 to 1.3 ns after the edge of
-       ``scan_clk_part3`` (Helvite-CHEST specification, Scan enable timing)
+     - shift enable, switched late in the scan period (Helvite-CHEST
+       specification, Scan enable timing)
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``4 x TRACKER_CHAINS + CHEST_CHAINS``

@@ -549,43 +549,50 @@ Scan enable timing
 ~~~~~~~~~~~~~~~~~~
 
 ``scan_en`` switches between shift and capture with the scan clocks
-running. The tester drives it from the rising edge of ``scan_clk_part3``,
-the last of the five edges in a period, and the new value reaches the
-block's pin between 0.5 and 1.3 ns after that edge at the pin. Every level
-takes it at its next edge: the top at ``scan_clk_top`` 2 ns after the
-``scan_clk_part3`` edge, and partitions 0 to 3 at their edges 4 to 10 ns
-after it. A capture cycle is therefore the same period at every level, in
-the same staggered order as a shift cycle, and the memories are enabled
-exactly in the capture cycle.
+running, late in the scan period: after the edges of all four partitions
+and before the top's next edge. The tester drives it from the edge of
+``scan_clk_top``, and the new value reaches the block's pin 8.2 to 8.9 ns
+after that edge, counted from its mean arrival at the top's registers
+(0.37 ns at SS, so about 0.57 to 1.27 ns after the edge of
+``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
+top at the next ``scan_clk_top`` edge, and partitions 0 to 3 at their edges
+of the next period. A capture cycle is therefore the same period at every
+level, in the same staggered order as a shift cycle, and the memories are
+enabled exactly in the capture cycle.
 
-Capture mode times ``scan_en`` with this window, at SS and FF and for both
-of its edges, to every scan multiplexer select, clock-gate test enable and
-SRAM enable gate of both levels. Shift mode times it the same way rather
-than holding it at 1. Held at 1 by case analysis, the kit's clock gates
+Both test modes time ``scan_en`` with this window, at SS and FF and for
+both of its edges, to every scan multiplexer select, clock-gate test enable
+and SRAM enable gate of both levels. A multicycle path of 2 from
+``scan_en`` to the partitions' clocks moves their setup check to the edge
+of the next period, which is the edge that takes the change, and leaves the
+hold check at the edge of the same period, which comes before the window
+and must not take it. Shift is timed this way too rather than with
+``scan_en`` held at 1. Held at 1 by case analysis, the kit's clock gates
 pass only the falling clock edge in STA, because their rising arc gives way
 to the conditional arc that the constant enables, and no flop behind a gate
 would be timed in shift. Timed as switching, shift also covers the
-functional paths on the scan clocks, which capture times anyway. The
-window's bounds come from its two tightest ends:
+functional paths on the scan clocks, which capture times anyway.
 
-- Setup at the top. The top's flops take the new value at the
-  ``scan_clk_top`` edge 2 ns after the launching edge, less the top's
-  ``scan_en`` tree, 30 ps of uncertainty and the flops' setup.
-- Hold at partition 3. Its flops are clocked by the edge that launches the
-  window, which reaches them through the top's mux and the partition's
-  tree. The new value must arrive after that edge plus the hold
-  uncertainty, or the partition would take it a period early.
+The window's bounds come from its two tightest ends:
 
-Driving ``scan_en`` from ``scan_clk_top`` instead would let the partitions
+- Setup at the top. The top's flops take the new value at the next
+  ``scan_clk_top`` edge, less the top's ``scan_en`` tree, 30 ps of
+  uncertainty and the flops' setup.
+- Hold at partition 3. Its flops are clocked 8 ns after the top's edge,
+  through the top's mux and the partition's tree, and the new value must
+  arrive after that edge plus the hold uncertainty, or the partition would
+  take it a period early.
+
+Driving ``scan_en`` early in the period instead would let the partitions
 take a change in the same period and the top one period later, so the
 levels would capture in different periods. Stopping the clocks to switch
 it is not needed.
 
-At the partition the only clock is ``clk``. Its capture constraints allow
+At the partition the only clock is ``clk``. Its test-mode constraints allow
 ``scan_en`` to arrive up to 8 ns after the partition's clock edge, because
 the top passes it to partition 0 about 7.4 ns after that partition's edge
 (6 ns of stagger, the window and the top's tree), and no earlier than that
-edge, which partition 3 sees at the start of the window.
+edge, which partition 3 sees about 0.6 ns before the change.
 
 Budgets
 -------
@@ -593,9 +600,9 @@ Budgets
 - Port budgets, in func mode from the mean clock arrival at the registers:
   samples 400 ps, estimates 450 ps, LLRs 500 ps, ring 4 ns, applied to the
   ports of an interface in both directions.
-- ``scan_en`` in capture: 0.5 to 1.3 ns after the edge of
-  ``scan_clk_part3`` at the top's pin, and 0 to 8 ns after the partition's
-  clock edge at its pin (Scan enable timing).
+- ``scan_en`` in shift and capture: 8.2 to 8.9 ns after the edge of
+  ``scan_clk_top`` at the top's registers, and 0 to 8 ns after the
+  partition's clock edge (Scan enable timing).
 - Uncertainty 30 ps for setup and 8 ps for hold on every clock, 5% OCV,
   SS and FF, every mode. SLVT at most 32% of cells over all levels.
 - In shift, adjacent edges (top to P0 up to P3, and P3 to the next top

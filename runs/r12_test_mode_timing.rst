@@ -12,9 +12,14 @@ Placement, the repair after the clock tree and the routing repairs now read
 the func, shift and capture constraints as scenes of their own, with the
 flow constraints kept as a fourth mode (below). The clock tree is still
 built on the functional clocks, in its own session, and repaired in a second
-one. ``scan_en`` has a window in capture, 0.5 to 1.3 ns after the edge of
-``scan_clk_part3`` at the top's pin, and an 8 ns budget at the partition
-(Helvite-CHEST specification, Scan enable timing). The partition's
+one. ``scan_en`` has a window in both test modes, late in the scan period after
+the edges of all four partitions, and an 8 ns budget at the partition
+(Helvite-CHEST specification, Scan enable timing). It was first counted
+from the edge of ``scan_clk_part3`` (0.5 to 1.3 ns). Sign-off's SDC check
+then judged partition 3's scan ports against the mean arrival of the
+registers that ``scan_en`` reaches, the top's own, and failed them by
+263 ps, so the window now counts from the mean arrival of ``scan_clk_top``
+(8.2 to 8.9 ns), with a multicycle path of 2 to the partitions' clocks. The partition's
 decision-level registers of R11 are in these layouts.
 
 Three things came up on the way, each found in a layout of its own:
@@ -47,8 +52,8 @@ ECO stage before and after::
 The hold figure before the ECO is the worst of every mode at FF, shift
 and capture among them, in the router's own timing on extracted wires.
 
-``make scan-enable`` on the layouts before the shift change (both levels,
-capture, SS and FF) found every scan select, clock-gate test enable, SRAM
+``make scan-enable`` on the layouts before the shift change, with the
+first window (both levels, capture, SS and FF), found every scan select, clock-gate test enable, SRAM
 enable and partition pin on a timed path, and failed on a capture mode that
 holds ``scan_en`` constant (``make scan-enable-cases``)::
 

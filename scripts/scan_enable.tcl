@@ -113,6 +113,10 @@ foreach end $ends {
     }
   }
 }
+if {$design eq "chest"} {
+  puts [format "scan-enable: %s %s mean arrival of scan_clk_top at the registers %.1f ps" $design $corner \
+          [mean_clock_arrival scan_clk_top $library_corner]]
+}
 puts [format "scan-enable: %s %s arrival from %.1f to %.1f ps after the clock edge at the %s" $design $corner \
         $early $late [expr {$design eq "chest" ? "partitions' clock pins" : "flops' clock pins"}]]
 
