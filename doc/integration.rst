@@ -74,10 +74,10 @@ against an outside path of zero delay.
        synchronizer stage
    * - south
      - ``scan_en``
-     - ``scan_clk_part3``
-     - 0.5 to 1.3 ns
-     - capture only, switched in a window after the clock's edge (Scan
-       enable); held at 1 in shift and at 0 in func
+     - ``scan_clk_top``
+     - 8.2 to 8.9 ns
+     - shift and capture, a window late in the scan period (Scan enable);
+       held at 0 in func
    * - south
      - ``test_mode``
      - none
@@ -281,25 +281,29 @@ A load of the longest chain takes 356 shift cycles, or 3.56 us at
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` switches between shift and capture while the scan clocks run.
-The tester drives it from the rising edge of ``scan_clk_part3``, the last
-of the five edges in a period, and the new value must reach the block's pin
-between 0.5 and 1.3 ns after that edge reaches its pin. The top takes it at
-its next ``scan_clk_top`` edge, 2 ns later, and each partition at its next
-edge, so every level captures in the same period, in the order of a shift
-period. The clocks need not be stopped. The first capture edge after
-``scan_en`` falls is therefore the next ``scan_clk_top`` edge, and the first
-shift edge after it rises likewise.
+``scan_en`` switches between shift and capture while the scan clocks run,
+late in the scan period: after the edges of all four partitions and before
+the top's next edge. The tester drives it from the edge of
+``scan_clk_top``, and the new value must reach the block's pin 8.2 to
+8.9 ns after that edge, counted from the clock's mean arrival at the top's
+registers (0.41 ns at SS, 0.24 ns at FF). At the pins that is
+about 0.44 to 1.31 ns after the edge of ``scan_clk_part3``. The
+top takes the change at its next ``scan_clk_top`` edge and each partition at
+its edge of the next period, so every level captures in the same period, in
+the order of a shift period. The clocks need not be stopped. The first
+capture edge after ``scan_en`` falls is therefore the next ``scan_clk_top``
+edge, and the first shift edge after it rises likewise.
 
-In both test modes the constraints time ``scan_en`` from the pin with this
-window to every scan select, clock-gate test enable and SRAM enable gate of
-both levels, at SS and FF and for both edges. Shift does not hold it at 1,
-because STA then stops the rising clock edge at the kit's clock gates and
-leaves every flop behind a gate untimed. A chip's STA of shift must do the
-same. Each level builds a buffer
-tree for it from its pin, which repair then sizes.
+In both test modes the constraints time ``scan_en`` with this window to
+every scan select, clock-gate test enable and SRAM enable gate of both
+levels, at SS and FF and for both edges, with a multicycle path of 2 to the
+partitions' clocks (Helvite-CHEST specification, Scan enable timing). Shift
+does not hold it at 1, because STA then stops the rising clock edge at the
+kit's clock gates and leaves every flop behind a gate untimed. A chip's STA
+of shift must do the same. Each level builds a buffer tree for it from its
+pin, which repair then sizes.
 
-.. list-table:: Arrival of ``scan_en`` in capture (R12, SS and FF)
+.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R12, SS and FF)
    :header-rows: 1
 
    * - pin
@@ -307,32 +311,32 @@ tree for it from its pin, which repair then sizes.
      - earliest
      - latest
    * - top, ``scan_en``
-     - ``scan_clk_part3`` at the pin
-     - 0.5 ns
-     - 1.3 ns
+     - ``scan_clk_top`` at the top's registers
+     - 8.2 ns
+     - 8.9 ns
    * - partition 0, ``scan_en``
      - its clock edge at its pin
-     - 6.51 ns
-     - 7.40 ns
+     - 6.39 ns
+     - 7.32 ns
    * - partition 1, ``scan_en``
      - its clock edge at its pin
-     - 4.61 ns
-     - 5.54 ns
+     - 4.44 ns
+     - 5.41 ns
    * - partition 2, ``scan_en``
      - its clock edge at its pin
-     - 2.54 ns
-     - 3.43 ns
+     - 2.39 ns
+     - 3.32 ns
    * - partition 3, ``scan_en``
      - its clock edge at its pin
-     - 0.55 ns
-     - 1.42 ns
+     - 0.43 ns
+     - 1.38 ns
 
 A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
-it, and the top meets that with the window above. The window leaves 558 ps
-of setup at the top's flops and 414 ps of hold at partition 3 (both at SS),
-so on this layout it could open from about 0.1 to 1.85 ns. The tester
-must keep within 0.5 to 1.3 ns, which holds for every layout that passes
-sign-off.
+it, and the top meets that. The window leaves 560 ps of setup at the
+top's registers and 347 ps of hold at the partitions (worst of SS and FF).
+The tester must keep within the window, which holds for every layout that
+passes sign-off.
+
 After a test, return ``test_mode`` to 0 with the clocks stopped, then reset
 both domains and repeat the apply, because scan leaves every register in an
 arbitrary state.

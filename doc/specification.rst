@@ -553,8 +553,8 @@ running, late in the scan period: after the edges of all four partitions
 and before the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value reaches the block's pin 8.2 to 8.9 ns
 after that edge, counted from its mean arrival at the top's registers
-(0.37 ns at SS, so about 0.57 to 1.27 ns after the edge of
-``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
+(0.41 ns at SS and 0.24 ns at FF in run record R12, so about 0.44 to
+1.31 ns after the edge of ``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
 top at the next ``scan_clk_top`` edge, and partitions 0 to 3 at their edges
 of the next period. A capture cycle is therefore the same period at every
 level, in the same staggered order as a shift cycle, and the memories are
