@@ -6,8 +6,8 @@ carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
 in a 2x2 array, with the top's own logic in strips round them: the skew
 buffers on the west side, the LLR merge on the east side, the estimate
 router on the north side and the ring, clocking and test logic on the south
-side. The die is 316.9 x 198.2 um (62,798 um2) and holds 125,358
-standard cells (R10) and twelve memories, four 256x128 in the west
+side. The die is 317.1 x 198.2 um (62,840 um2) and holds 125,298
+standard cells (R13) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
 We give here what a chip team needs to place the block, feed it and test
@@ -99,14 +99,14 @@ derate on cells and wires (10% on the memories).
      - result
      - run
    * - top, its partitions by their views
-     - setup +77.5 ps (func SS), hold +6.4 ps (shift and capture FF)
-     - R10
+     - setup +64.0 ps (func SS), hold +6.3 ps (shift FF)
+     - R13
    * - partition
-     - setup +14.0 ps (func SS), hold +7.3 ps (FF)
-     - R10
+     - setup +46.0 ps (func SS), hold +9.4 ps (FF)
+     - R13
    * - flat across the hierarchy
-     - setup +8.1 ps (func SS), hold +7.7 ps (shift FF)
-     - R10
+     - setup +41.0 ps (func SS), hold +3.9 ps (func FF)
+     - R13
 
 Clocks and modes
 ----------------
@@ -142,8 +142,8 @@ Clocks and modes
 
 All clocks have a 50% duty cycle. The scan clocks share one period, and
 each partition's edge must follow the previous clock's by 2 ns, with the
-top's edge 2 ns after partition 3's. Adjacent edges are at least 1.786 ns
-apart at the flops (P0 to P1 at SS, R10), against the required 1.6 ns.
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.799 ns
+apart at the flops (P0 to P1 at SS, R13), against the required 1.6 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -246,7 +246,7 @@ Rates and back-pressure
 Scan
 ----
 
-The block has 67 chains of 352 to 356 flops (R10). ``scan_in`` and
+The block has 67 chains of 353 to 356 flops (R13). ``scan_in`` and
 ``scan_out`` are 67 bits wide, with their pins on the south edge.
 
 .. list-table::
@@ -346,7 +346,7 @@ Power
 
 The block is fed from one bump array of 6 x 4 bumps on a 50 um pitch,
 centred on the die, with VDD and VSS alternating as a checkerboard (12 of
-each). The pads are 16 um square and the first bump is at (33.4, 24.1) um.
+each). The pads are 16 um square and the first bump is at (33.5, 24.1) um.
 The bump list in the views gives each bump's name, net and position. The grid uses these layers.
 
 .. list-table::
@@ -393,23 +393,23 @@ memories' typical views and are estimates.
    * - top grid
      - 1.8%
      - workload
-     - VDD 1.62%, VSS 1.35%
-     - R10
+     - VDD 1.61%, VSS 1.35%
+     - R13
    * - partition grid
      - 0.6%
      - workload
-     - VDD 0.18%, VSS 0.23%
-     - R10
+     - VDD 0.32%, VSS 0.30%
+     - R13
    * - bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 1.87% (P3 VDD)
-     - R10
+     - 2.04% (P3 VDD)
+     - R13
    * - each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 1.20% (top window)
-     - R10
+     - 1.22% (P3 window)
+     - R13
 
 .. list-table:: Power
    :header-rows: 1
@@ -419,25 +419,25 @@ memories' typical views and are estimates.
      - corner
      - run
    * - idle (clock running, no samples or estimates), standard cells
-     - 2.56 mW
+     - 2.61 mW
      - SS
-     - R10
+     - R13
    * - full load, standard cells
-     - 48.02 mW
+     - 47.73 mW
      - SS
-     - R10
+     - R13
    * - workload, whole block with memories (estimate)
-     - 110.99 mW, of which 18.14 mW for each partition
+     - 110.56 mW, of which 18.12 mW for each partition
      - TT
-     - R10
+     - R13
    * - shift window of ``scan_clk_top``
-     - 34.98 mW over 2.0 ns
+     - 34.63 mW over 2.0 ns
      - SS
-     - R10
+     - R13
    * - shift window of ``scan_clk_part0`` to ``scan_clk_part3``
-     - 16.64, 21.99, 16.71 and 16.67 mW over 2.0 ns
+     - 16.73, 22.07, 16.80 and 16.75 mW over 2.0 ns
      - SS
-     - R10
+     - R13
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -520,7 +520,7 @@ moved a slack by up to 2.2 ps here. The 1% covers the setup slacks of about
 in the other, fails the check, as do a scan clock that is not a clock pin
 and a missing scan arc.
 
-.. list-table:: Read-back of the R12 layouts through the top's test-mode views
+.. list-table:: Read-back of the R13 layouts through the top's test-mode views
    :header-rows: 1
 
    * - mode
@@ -529,14 +529,14 @@ and a missing scan arc.
      - FF
      - verdict
    * - shift, 134 ports
-     - 2.29 ps (``scan_in[42]`` hold)
-     - 2.12 ps (``scan_in[42]`` hold)
-     - 1.93 ps (``scan_in[42]`` setup)
+     - 1.88 ps (``scan_in[38]`` setup)
+     - 2.15 ps (``scan_in[41]`` hold)
+     - 2.12 ps (``scan_in[38]`` setup)
      - pass
    * - capture, 135 ports
-     - 2.29 ps (``scan_in[42]`` hold)
-     - 2.12 ps (``scan_in[42]`` hold)
-     - 1.93 ps (``scan_in[42]`` setup)
+     - 1.88 ps (``scan_in[38]`` setup)
+     - 2.15 ps (``scan_in[41]`` hold)
+     - 2.12 ps (``scan_in[38]`` setup)
      - pass
 
 The figures are the largest difference between the wrapper and the top's
@@ -601,10 +601,11 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at sign-off (R10). The known weaknesses are these:
+Nothing is open at sign-off (R13). The known weaknesses are these:
 
-- Hold margins are thin, +6.4 ps at the partitions' scan inputs in shift
-  and +7.3 ps inside the partition, on top of the 8 ps hold uncertainty.
+- Hold margins are thin, +6.3 ps at the partitions' scan inputs in shift,
+  +9.4 ps inside the partition and +3.9 ps flat inside a partition, on top
+  of the 8 ps hold uncertainty.
 - Every figure through a memory and every drop figure rests on the
   memories' typical-only views.
 - The clock selects are plain AO22 cells, not glitch-free, so

@@ -266,7 +266,7 @@ in each skew buffer. One lane gives 72,000 cells in all, so two lanes stay
 nearest to the planned 118,000 instances as well as being the only build
 that carries 32 carriers.
 
-.. list-table:: Cells, planned and measured (R10)
+.. list-table:: Cells, planned and measured (R13)
    :header-rows: 1
 
    * - level
@@ -275,16 +275,16 @@ that carries 32 carriers.
      - routed
    * - partition (each)
      - 26,000
-     - 18,591
-     - 21,098
+     - 18,604
+     - 21,308
    * - top, own logic
      - 14,000
      - 30,131
-     - 40,966
+     - 40,066
    * - all levels
      - 118,000
-     - 104,423
-     - 125,358
+     - 104,547
+     - 125,298
 
 The sign-off limit on each level's cells is twice its planned size.
 
@@ -314,9 +314,9 @@ macros at 54%. The figures of the current synthesis are:
    * - item
      - size
    * - die
-     - 316.9 x 198.2 um (1.60:1, 62,800 um2)
+     - 317.1 x 198.2 um (1.60:1, 62,840 um2, R13)
    * - partition
-     - 97.4 x 76.1 um
+     - 97.5 x 76.1 um
    * - west column
      - 81.6 um
    * - channels
@@ -337,8 +337,8 @@ Bumps and power grid
 
 The block is fed from one bump array at 50 um pitch. The floorplan places
 one bump in each 50 um square that the die holds, rounded, so the
-316.9 x 198.2 um die carries 6 x 4 bumps, centred, with the first at
-(33.4, 24.1) um and nearest centres 50 um apart. VDD and VSS alternate as a
+317.1 x 198.2 um die carries 6 x 4 bumps, centred, with the first at
+(33.5, 24.1) um and nearest centres 50 um apart. VDD and VSS alternate as a
 checkerboard (VDD where row plus column is even), so each rail has 12 bumps
 and neither loses a row. Same-rail bumps then sit 70.7 um apart on the
 diagonal, and each serves about 5,000 um2 of the die. The pads are 16 um

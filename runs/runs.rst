@@ -134,3 +134,13 @@ Runs
      - n/a
      - n/a
      - ``r12_test_mode_timing.rst``
+   * - R13
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, release runs
+     - +46.0 (tracker), +64.0 (chest), +41.0 (flat)
+     - 0
+     - +9.4 (tracker), +6.3 (chest), +3.9 (flat)
+     - 0
+     - 0
+     - 3,053 / 7,360
+     - ``r13_release_1_1.rst``
