@@ -15,10 +15,15 @@ checks, and the hand-off views with their read-back. The whole target took
     own 0
     views 0
 
+The release runs on the same build, with the lock and the recorded
+figures compared::
+
+    SIGNOFF PASS tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The layouts are the same, file for file, as those of R12's last build: the
 flow repeats exactly with its thread counts pinned. The release runs
-(``signoff run --release``) were made on the same build afterwards, with
-the recorded figures of this run compared.
+(``signoff run --release``) were made on the same build afterwards.
 
 Layout stages and ECO::
 
