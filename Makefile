@@ -182,6 +182,7 @@ include ci.mk
 include timing.mk
 include signoff.mk
 include handoff.mk
+include power.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then two streams side by side: the
