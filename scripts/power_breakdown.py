@@ -22,6 +22,7 @@ MACRO = re.compile(r"^(fakeram|tracker$)")
 TIE = re.compile(r"^TIE")
 VT = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 CLOCK_INPUTS = {"CLK"}
+ENABLED = re.compile(r"\$_S?DFFC?E_")     # synthesis names a register with a load enable so
 TOLERANCE = 0.01
 
 # Layout cells by name, in order of precedence
@@ -258,25 +259,6 @@ class Level:
             gated[name] = flops
         return gated
 
-    def holds_value(self, flop, depth=3):
-        """A flop holds when its own output comes back to its data input within a few gates."""
-        cell, pins = self.instances[flop]
-        own = {net for pin, nets in pins.items() if pin in self.outputs[cell] for net in nets}
-        frontier = set(pins.get("D", []))
-        for _ in range(depth):
-            if frontier & own:
-                return True
-            following = set()
-            for net in frontier:
-                driver = self.drivers.get(net)
-                if driver and self.kind(driver[0]) == "logic":
-                    driver_cell, driver_pins = self.instances[driver[0]]
-                    for pin, nets in driver_pins.items():
-                        if pin not in self.outputs[driver_cell]:
-                            following.update(nets)
-            frontier = following
-        return bool(frontier & own)
-
     # ATTRIBUTION
     def units(self, gated):
         unit = {}
@@ -444,6 +426,27 @@ def main():
                                       for level in LEVELS])
     sections.append(("Level totals (mW, workload, TT)", table(["figure", *LEVELS], rows)))
 
+    # MACROS
+    rows = []
+    for level in LEVELS:
+        power = report[level]["power"]
+        activity = read_activity(build / "signoff" / level / "activity/activity.tcl")
+        listed = 0.0
+        for name, (cell, internal, switching, leakage, total) in sorted(power.items()):
+            if not MACRO.match(cell) or cell == "tracker":
+                continue
+            listed += total
+            enable = activity.get(f"{name}.ce_in", (float("nan"), float("nan")))[1]
+            rows.append([level, name, mw(internal), mw(switching), mw(leakage), f"{enable:.4f}",
+                         mw(internal * (1 - enable))])
+        partitions = PARTITIONS * report["tracker"]["figures"]["power_mw"] / 1e3 if level == "chest" else 0.0
+        rows.append([level, "fixed estimate", "", "", "", "",
+                     mw(report[level]["figures"]["macro_power_mw"] / 1e3 - listed - partitions)])
+    sections.append(("SRAM power (mW, workload, TT; the last column is the internal power of the cycles "
+                     "without a chip enable)",
+                     table(["level", "macro", "internal", "switching", "leakage", "enable duty", "idle-cycle internal"],
+                           rows)))
+
     details = {}
     for level in LEVELS:
         power = report[level]["power"]
@@ -509,15 +512,14 @@ def main():
                          table(["kind", "cells", "total", "%", "added at"], rows)))
 
         # THRESHOLD VOLTAGE
-        fast_path = sessions / f"{level}_workload_fast.tsv"
-        fast = read_instances(fast_path, report[level]["components"]) if fast_path.is_file() else None
+        fast = read_instances(sessions / f"{level}_workload_fast.tsv", report[level]["components"])
         by_vt = defaultdict(lambda: [0, 0.0, 0.0])
         for name in kind_of:
             vt = VT.search(power[name][0])
             entry = by_vt[vt[1] if vt else "other"]
             entry[0] += 1
             entry[1] += power[name][3]
-            entry[2] += fast[name][3] if fast else float("nan")
+            entry[2] += fast[name][3]
         rows = [[vt, count, mw(typical), mw(fast_leakage)] for vt, (count, typical, fast_leakage) in sorted(by_vt.items())]
         rows.append(["all", len(kind_of), mw(sum(entry[1] for entry in by_vt.values())),
                      mw(sum(entry[2] for entry in by_vt.values()))])
@@ -525,17 +527,13 @@ def main():
                          table(["Vt", "cells", "TT", "FF"], rows)))
 
         # IDLE
-        idle_path = sessions / f"{level}_idle_typical.tsv"
-        if idle_path.is_file():
-            idle = read_instances(idle_path, report[level]["components"])
-            by_kind_idle = defaultdict(float)
-            for name, kind in kind_of.items():
-                by_kind_idle[kind] += idle[name][4]
-            details[level]["idle"] = by_kind_idle
-        workload_path = sessions / f"{level}_workload_typical.tsv"
-        if workload_path.is_file():
-            own = read_instances(workload_path, report[level]["components"])
-            details[level]["own workload"] = sum(own[name][4] for name in kind_of)
+        idle = read_instances(sessions / f"{level}_idle_typical.tsv", report[level]["components"])
+        by_kind_idle = defaultdict(float)
+        for name, kind in kind_of.items():
+            by_kind_idle[kind] += idle[name][4]
+        details[level]["idle"] = by_kind_idle
+        own = read_instances(sessions / f"{level}_workload_typical.tsv", report[level]["components"])
+        details[level]["own workload"] = sum(own[name][4] for name in kind_of)
 
     # ADDED CELLS OVER THE WHOLE DESIGN
     weights = {"tracker": PARTITIONS, "chest": 1}
@@ -567,9 +565,10 @@ def main():
         sizes = Counter()
         for gate, flops in sorted(gated.items(), key=lambda item: -len(item[1])):
             enable = netlist.instances[gate][1].get("ENA", ["?"])[0]
-            workload = activity.get(f"{gate}.ENA", (float("nan"), float("nan")))[1]
-            rows.append([gate, unit.get(gate) or "", len(flops), f"{workload:.3f}",
-                         f"{idle.get(enable, float('nan')):.3f}"])
+            if f"{gate}.ENA" not in activity or enable not in idle:
+                fail(f"{level}: no workload or idle activity at the enable of {gate}")
+            rows.append([gate, unit.get(gate) or "", len(flops), f"{activity[f'{gate}.ENA'][1]:.3f}",
+                         f"{idle[enable]:.3f}"])
             size = len(flops)
             sizes["0" if size == 0 else "1-7" if size < 8 else "8-15" if size < 16 else "16-31" if size < 32
                   else "32-63" if size < 64 else "64-127" if size < 128 else "128 or more"] += 1
@@ -580,62 +579,59 @@ def main():
                          table(["flops", "gates"], [[size, sizes[size]] for size in order if sizes[size]])))
 
         behind = {flop for gate, flops in gated.items() if not root_gate(gate) for flop in flops}
-        groups = defaultdict(lambda: [0, 0, 0.0, ""])
+        groups = defaultdict(lambda: [0, 0, 0.0, "", 0.0])
         for name in netlist.instances:
             if netlist.kind(name) != "flop" or name in behind:
                 continue
             register = re.sub(r"(\[\d+\])*\$.*$", "", name)
             entry = groups[register]
             entry[0] += 1
-            entry[1] += netlist.holds_value(name)
+            entry[1] += bool(ENABLED.search(name))
             entry[2] += report[level]["power"][name][4]
+            entry[4] += report[level]["power"][name][4] if ENABLED.search(name) else 0.0
             entry[3] = unit.get(name) or ""
-        by_unit = defaultdict(lambda: [0, 0, 0.0])
-        for count, holding, watts, owner in groups.values():
+        by_unit = defaultdict(lambda: [0, 0, 0.0, 0.0])
+        for count, holding, watts, owner, enabled in groups.values():
             by_unit[owner][0] += count
             by_unit[owner][1] += holding
             by_unit[owner][2] += watts
-        rows = [[owner, count, holding, count - holding, mw(watts)] for owner, (count, holding, watts) in
+            by_unit[owner][3] += enabled
+        rows = [[owner, count, holding, count - holding, mw(watts), mw(enabled)]
+                for owner, (count, holding, watts, enabled) in
                 sorted(by_unit.items(), key=lambda item: -item[1][0])]
         sections.append((f"Flops on an ungated clock by unit, {level} (mW, workload, TT)",
-                         table(["unit", "flops", "hold path", "loads every cycle", "total"], rows)))
-        rows = [[register, owner, count, holding, mw(watts)] for register, (count, holding, watts, owner) in
+                         table(["unit", "flops", "load enable", "loads every cycle", "total", "load-enable total"],
+                               rows)))
+        rows = [[register, owner, count, holding, mw(watts)] for register, (count, holding, watts, owner, _) in
                 sorted(groups.items(), key=lambda item: -item[1][2])[:25]]
         sections.append((f"Largest ungated registers, {level}",
-                         table(["register", "unit", "flops", "hold path", "total"], rows)))
+                         table(["register", "unit", "flops", "load enable", "total"], rows)))
 
     # WHOLE DESIGN
-    kinds = sorted({kind for level in LEVELS for kind in details[level]["by_kind"]},
-                   key=lambda kind: -sum(weights[level] * details[level]["by_kind"].get(kind, (0, 0.0))[1]
-                                         for level in LEVELS))
-    with_idle = all("idle" in details[level] for level in LEVELS)
+    def share(level, kind, idle=False):
+        values = details[level]["idle"] if idle else {name: watts for name, (_, watts) in
+                                                      details[level]["by_kind"].items()}
+        return sum(values.values()) if kind == "all" else values.get(kind, 0.0)
+
+    kinds = sorted(details["tracker"]["by_kind"].keys() | details["chest"]["by_kind"].keys(),
+                   key=lambda kind: -sum(weights[level] * share(level, kind) for level in LEVELS))
     rows = []
     for kind in kinds + ["all"]:
-        def pick(level, idle=False):
-            if idle:
-                values = details[level]["idle"]
-                return sum(values.values()) if kind == "all" else values.get(kind, 0.0)
-            values = details[level]["by_kind"]
-            if kind == "all":
-                return sum(watts for _, watts in values.values()), sum(count for count, _ in values.values())
-            return values.get(kind, (0, 0.0))[::-1]
-        cells = sum(weights[level] * pick(level)[1] for level in LEVELS)
-        row = [kind, cells] + [mw(pick(level)[0]) for level in LEVELS]
-        row.append(mw(sum(weights[level] * pick(level)[0] for level in LEVELS)))
-        if with_idle:
-            row += [mw(pick(level, True)) for level in LEVELS]
-            row.append(mw(sum(weights[level] * pick(level, True) for level in LEVELS)))
+        cells = sum(weights[level] * count for level in LEVELS
+                    for name, (count, _) in details[level]["by_kind"].items() if kind in (name, "all"))
+        row = [kind, cells]
+        for idle in (False, True):
+            row += [mw(share(level, kind, idle)) for level in LEVELS]
+            row.append(mw(sum(weights[level] * share(level, kind, idle) for level in LEVELS)))
         rows.append(row)
-    header = ["kind", "cells", "tracker", "chest", "whole"]
-    if with_idle:
-        header += ["tracker idle", "chest idle", "whole idle"]
-    sections.append(("Standard-cell power by kind over the whole design (mW, TT; the whole design counts four "
-                     "partitions and the top)", table(header, rows)))
-
-    for level in LEVELS:
-        if "own workload" in details[level]:
-            print(f"{level}: standard cells {mw(details[level]['own workload'])} mW with the project's own "
-                  f"workload activity")
+    sections.append(("Standard-cell power by kind over the whole design, workload and idle (mW, TT; the whole "
+                     "design counts four partitions and the top, and idle comes from the idle run's activity)",
+                     table(["kind", "cells", "tracker", "chest", "whole", "tracker idle", "chest idle",
+                            "whole idle"], rows)))
+    rows = [[level, mw(report[level]["figures"]["power_mw"] / 1e3 - report[level]["figures"]["macro_power_mw"] / 1e3),
+             mw(details[level]["own workload"])] for level in LEVELS]
+    sections.append(("Standard cells at workload with the two activities (mW, TT)",
+                     table(["level", "sign-off activity", "own gate-level activity"], rows)))
 
     if args.simulator:
         sections.append(("Register bit changes at the lane multipliers, all partitions, RTL workload run "
