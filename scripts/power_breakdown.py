@@ -30,7 +30,6 @@ ADDED_KINDS = [
     ("clock tree", r"^(clkbuf|clknet)|_leaf\d*$|_match\d*$|^(clk|ring_clk)_port"),
     ("scan clock chains", r"^scan_clk\w*_(chain|port)"),
     ("scan lock-up latches", r"^scan_lockup"),
-    ("scan-enable tree", r"^scan_en"),
     ("port buffers", r"^(input|output)\d+$"),
     ("hold buffers", r"^(hold|eco_hold)"),
     ("timing rebuffering", r"^rebuffer"),
@@ -237,6 +236,17 @@ class Level:
             if pin in self.outputs[cell]:
                 for net in nets:
                     yield from self.sinks.get(net, [])
+
+    def buffer_tree(self, net):
+        """Buffers and inverters that a net reaches through buffers and inverters alone."""
+        tree, nets = set(), [net]
+        while nets:
+            for sink, pin in self.sinks.get(nets.pop(), []):
+                cell, pins = self.instances[sink]
+                if sink not in tree and re.match(r"^(BUF|INV|HB)", cell):
+                    tree.add(sink)
+                    nets += [net for pin, values in pins.items() if pin in self.outputs[cell] for net in values]
+        return tree
 
     # CLOCK GATES
     def gated_flops(self):
@@ -462,6 +472,7 @@ def main():
         # KINDS
         kind_of = {}
         stage_of = {}
+        scan_enable = netlist.buffer_tree("scan_en")
         for name in netlist.instances:
             kind = netlist.kind(name)
             if kind in ("physical", "macro"):
@@ -471,7 +482,12 @@ def main():
                 if kind == "logic" and re.match(r"^clkbuf", name):
                     kind_of[name] = "clock tree"
                 continue
-            kind_of[name] = "tie cells" if TIE.match(netlist.instances[name][0]) else added_kind(name)
+            if TIE.match(netlist.instances[name][0]):
+                kind_of[name] = "tie cells"
+            elif name in scan_enable:
+                kind_of[name] = "scan-enable tree"
+            else:
+                kind_of[name] = added_kind(name)
             stage_of[name] = next((stage for stage in STAGES
                                    if stage_cells[stage] is not None and name in stage_cells[stage]), "final")
         synthesized = {name: cell for name, cell in synthesized.items() if not MACRO.match(cell)}
