@@ -579,17 +579,30 @@ def main():
         idle = read_saif_nets(build / "own/final/activity/idle" / f"{scope}.saif")
         rows = []
         sizes = Counter()
+        by_unit = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
         for gate, flops in sorted(gated.items(), key=lambda item: -len(item[1])):
             enable = netlist.instances[gate][1].get("ENA", ["?"])[0]
             if f"{gate}.ENA" not in activity or enable not in idle:
                 fail(f"{level}: no workload or idle activity at the enable of {gate}")
             rows.append([gate, unit.get(gate) or "", len(flops), f"{activity[f'{gate}.ENA'][1]:.3f}",
                          f"{idle[enable]:.3f}"])
+            if not root_gate(gate):
+                entry = by_unit[unit.get(gate) or ""]
+                entry[0] += 1
+                entry[1] += len(flops)
+                entry[2] += len(flops) * activity[f"{gate}.ENA"][1]
+                entry[3] += len(flops) * idle[enable]
+                entry[4] += report[level]["power"][gate][4] + sum(report[level]["power"][flop][4] for flop in flops)
             size = len(flops)
             sizes["0" if size == 0 else "1-7" if size < 8 else "8-15" if size < 16 else "16-31" if size < 32
                   else "32-63" if size < 64 else "64-127" if size < 128 else "128 or more"] += 1
         sections.append((f"Largest clock gates, {level} (enable duty at workload and idle)",
-                         table(["gate", "unit", "flops", "workload", "idle"], rows[:15])))
+                         table(["gate", "unit", "flops", "workload", "idle"], rows[:6])))
+        rows = [[owner, gates, flops, f"{workload / flops:.3f}", f"{idle_duty / flops:.3f}", mw(watts)]
+                for owner, (gates, flops, workload, idle_duty, watts) in sorted(by_unit.items(), key=lambda item: -item[1][1])]
+        sections.append((f"Synthesized clock gates by unit, {level} (enable duty weighted by flops; power of the "
+                         f"gates and their flops in mW, workload, TT)",
+                         table(["unit", "gates", "flops", "workload duty", "idle duty", "total"], rows)))
         order = ["0", "1-7", "8-15", "16-31", "32-63", "64-127", "128 or more"]
         sections.append((f"Clock gates by number of flops, {level}",
                          table(["flops", "gates"], [[size, sizes[size]] for size in order if sizes[size]])))
