@@ -22,7 +22,7 @@ MACRO = re.compile(r"^(fakeram|tracker$)")
 TIE = re.compile(r"^TIE")
 VT = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 CLOCK_INPUTS = {"CLK"}
-ENABLED = re.compile(r"\$_S?DFFC?E_")     # synthesis names a register with a load enable so
+ENABLED = re.compile(r"\$_S?DFFC?E_")     # a register with a load enable, as synthesis names it
 TOLERANCE = 0.01
 
 # Layout cells by name, in order of precedence
@@ -120,7 +120,7 @@ def read_directions(paths):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                outputs[macro]
+                outputs.setdefault(macro, set())
             elif words[0] == "PIN":
                 pin = re.sub(r"\[.*", "", words[1])
             elif words[0] == "DIRECTION" and words[1] == "OUTPUT" and macro:
@@ -129,13 +129,10 @@ def read_directions(paths):
 
 
 def read_netlist(path):
-    """Instances as name to (cell, {pin: [nets]}), and the port names."""
+    """Instances as name to (cell, {pin: [nets]})."""
     if not path.is_file():
         fail(f"no routed netlist {path}")
     text = path.read_text()
-    ports = set()
-    for kind, body in re.findall(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
-        ports.update(plain(name) for name in body.split(","))
     instances = {}
     statement = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[^\s(]+)\s*\((.*?)\);", re.M | re.S)
     connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -147,7 +144,7 @@ def read_netlist(path):
             nets = [plain(net) for net in value.strip("{}").split(",") if net.strip()]
             pins[pin] = [net for net in nets if net and "'b" not in net]
         instances[plain(name)] = (cell, pins)
-    return instances, ports
+    return instances
 
 
 def read_activity(path):
@@ -201,9 +198,8 @@ def chest_unit(name):
 
 class Level:
     def __init__(self, level, build, lefs):
-        self.level = level
         self.unit_of = tracker_unit if level == "tracker" else chest_unit
-        self.instances, self.ports = read_netlist(build / level / "final.v")
+        self.instances = read_netlist(build / level / "final.v")
         self.outputs = read_directions(lefs)
         missing = {cell for cell, _ in self.instances.values() if cell not in self.outputs and not PHYSICAL.match(cell)}
         if missing:
@@ -401,8 +397,9 @@ def main():
     parser.add_argument("build", type=Path, help="build folder with signoff/, own/ and the level folders")
     parser.add_argument("--sessions", type=Path, help="folder of the timing tool's instance tables")
     parser.add_argument("--out", type=Path, help="default: BUILD/power_breakdown")
-    parser.add_argument("--simulator", help="RTL simulator command with {files} and {top}, for the multiplier run")
-    parser.add_argument("--cells", help="cell models for the multiplier run")
+    parser.add_argument("--simulator", required=True,
+                        help="RTL simulator command with {files} and {top}, for the multiplier run")
+    parser.add_argument("--cells", required=True, help="cell models for the multiplier run")
     args = parser.parse_args()
     build = args.build
     out = args.out or build / "power_breakdown"
@@ -446,7 +443,9 @@ def main():
             if not MACRO.match(cell) or cell == "tracker":
                 continue
             listed += total
-            enable = activity.get(f"{name}.ce_in", (float("nan"), float("nan")))[1]
+            if f"{name}.ce_in" not in activity:
+                fail(f"{level}: no activity at the chip enable of {name}")
+            enable = activity[f"{name}.ce_in"][1]
             rows.append([level, name, mw(internal), mw(switching), mw(leakage), f"{enable:.4f}",
                          mw(internal * (1 - enable))])
         partitions = PARTITIONS * report["tracker"]["figures"]["power_mw"] / 1e3 if level == "chest" else 0.0
@@ -662,9 +661,8 @@ def main():
     sections.append(("Standard cells at workload with the two activities (mW, TT)",
                      table(["level", "sign-off activity", "own gate-level activity"], rows)))
 
-    if args.simulator:
-        sections.append(("Register bit changes at the lane multipliers, all partitions, RTL workload run "
-                         "(bit rate: changed bits per bit and cycle)", toggles(args.simulator, args.cells, out / "toggles")))
+    sections.append(("Register bit changes at the lane multipliers, all partitions, RTL workload run "
+                     "(bit rate: changed bits per bit and cycle)", toggles(args.simulator, args.cells, out / "toggles")))
 
     text = "".join(f"{title}\n\n{body}\n" for title, body in sections)
     (out / "tables.rst").write_text(text)
