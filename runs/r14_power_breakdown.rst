@@ -288,9 +288,13 @@ tables above. None was tried in a layout.
      - included above
 
 The first row is a matter of the SRAM model as much as of the design.
-Sign-off prices every clock edge of the kit's SRAM, while a compiled SRAM
-may already spend little on a disabled cycle. The gate must also meet the
-SRAM's clock latency and enable timing at SS.
+Sign-off prices both clock edges of the kit's SRAM at 1.345 pJ each,
+whether enabled or not, while a compiled SRAM may already spend little on
+a disabled cycle. The bench's SRAM model leaves the read data unknown after
+a cycle without an enable, so no logic can depend on it, and a gated clock
+that holds the data instead is safe. The gate must still meet the SRAM's
+clock latency and enable timing at SS, and it is closed in shift, where the
+chip enable is already held low.
 
 What is not measured
 --------------------
