@@ -19,8 +19,9 @@ which reads the build and writes only under ``POWER_DIR``. The inputs were:
   partition, which counts register bit changes at the lane multipliers.
 
 A partition counts with the 18.12 mW of its own run at the top, as in
-sign-off, so the whole design is the top plus four partitions. Every
-timing session annotated all pins but two of the partition's. The logs are
+sign-off, so the whole design is the top plus four partitions. The timing
+sessions annotated every pin from the activity files, except two pins of
+the partition. The logs are
 ``build/r14_power/*.log``, the tables ``build/r14_power/tables.rst`` and the
 simulation log ``build/r14_power/toggles/sim.log``.
 
