@@ -91,12 +91,14 @@ module multiplier_toggles
       for (int group = 0; group < GROUPS; group++) begin
         logic [174*LANES-1:0] now;
         int count;
+        int state;
         now = value(group);
+        state = occupied(group);
         if (started) begin
           count = $countones(now ^ previous[group]);
-          cycles[group][occupied(group)] += 1;
-          changed[group][occupied(group)] += longint'(count != 0);
-          bits[group][occupied(group)] += longint'(count);
+          cycles[group][state] += 1;
+          changed[group][state] += longint'(count != 0);
+          bits[group][state] += longint'(count);
         end
         previous[group] = now;
       end
