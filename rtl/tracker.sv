@@ -37,7 +37,6 @@ module tracker
 );
 
   localparam int COMBINE_STAGES = (LANES == 2) ? 2 : 3;
-  localparam bit HOLD = (LANES == 1);
   localparam int FIELD_BITS = 1 + 3 + 4 + 12 + 3 + 5 + 48;
 
   // CLOCK GATE
@@ -126,14 +125,26 @@ module tracker
   end
 
   // COMBINE
-  logic                  valid_2;
-  logic [FIELD_BITS-1:0] fields_2;
-  logic signed [29:0]    combined_i;
-  logic signed [29:0]    combined_q;
-  logic [28:0]           power;
+  // The combine's registers load on the valids of the delay line beside it,
+  // so sum_valid marks the cycle in which the products of both antennas are
+  // registered (one cycle after valid_1 at one lane).
+  logic [COMBINE_STAGES-1:0] combine_valid;
+  logic                      valid_1;
+  logic                      sum_valid;
+  logic                      valid_2;
+  logic [FIELD_BITS-1:0]     fields_2;
+  logic signed [29:0]        combined_i;
+  logic signed [29:0]        combined_q;
+  logic [28:0]               power;
+
+  assign valid_1 = combine_valid[0];
+  assign sum_valid = combine_valid[COMBINE_STAGES-2];
 
   tracker_combine u_combine (
     .clk         (core_clk),
+    .valid_0     (valid_0),
+    .valid_1     (valid_1),
+    .sum_valid   (sum_valid),
     .channel     (channel_0[32*LANES-1:0]),
     .samples     (fields_0[24*LANES-1:0]),
     .combined_i  (combined_i),
@@ -143,15 +154,15 @@ module tracker
 
   tracker_delay #(
     .WIDTH (FIELD_BITS),
-    .DEPTH (COMBINE_STAGES),
-    .HOLD  (HOLD)
+    .DEPTH (COMBINE_STAGES)
   ) u_stage_2 (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .in_valid  (valid_0),
-    .in_data   (fields_0),
-    .out_valid (valid_2),
-    .out_data  (fields_2)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .in_valid    (valid_0),
+    .in_data     (fields_0),
+    .stage_valid (combine_valid),
+    .out_valid   (valid_2),
+    .out_data    (fields_2)
   );
 
   // SLICER
@@ -190,7 +201,7 @@ module tracker
   end
 
   always_ff @(posedge core_clk) begin
-    if (valid_2 || !HOLD) begin
+    if (valid_2) begin
       fields_3 <= fields_2;
       channel_3 <= channel_2;
     end else if (LANES == 1 && valid_3) begin

@@ -3,6 +3,9 @@ module tracker_combine
   import chest_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    valid_0,       // channel and samples hold an element
+  input  logic                    valid_1,
+  input  logic                    sum_valid,     // products of both antennas registered
   input  logic [32*LANES-1:0]     channel,
   input  logic [24*LANES-1:0]     samples,
   output logic signed [29:0]      combined_i,
@@ -34,14 +37,21 @@ module tracker_combine
   logic        [30:0] square_i [LANES];
   logic        [30:0] square_q [LANES];
 
+  // At one lane the products load for antenna 0 and again for antenna 1.
+  logic product_load;
+
+  assign product_load = (LANES == 2) ? valid_0 : (valid_0 || valid_1);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_products
     always_ff @(posedge clk) begin
-      product_ii[lane] <= channel_i[lane] * sample_i[lane];
-      product_qq[lane] <= channel_q[lane] * sample_q[lane];
-      product_iq[lane] <= channel_i[lane] * sample_q[lane];
-      product_qi[lane] <= channel_q[lane] * sample_i[lane];
-      square_i[lane] <= channel_i[lane] * channel_i[lane];
-      square_q[lane] <= channel_q[lane] * channel_q[lane];
+      if (product_load) begin
+        product_ii[lane] <= channel_i[lane] * sample_i[lane];
+        product_qq[lane] <= channel_q[lane] * sample_q[lane];
+        product_iq[lane] <= channel_i[lane] * sample_q[lane];
+        product_qi[lane] <= channel_q[lane] * sample_i[lane];
+        square_i[lane] <= channel_i[lane] * channel_i[lane];
+        square_q[lane] <= channel_q[lane] * channel_q[lane];
+      end
     end
   end
 
@@ -65,12 +75,14 @@ module tracker_combine
   end else begin : g_one_sum
     // Antenna 0 waits one cycle for antenna 1 to leave the lane.
     always_ff @(posedge clk) begin
-      other_ii <= product_ii[0];
-      other_qq <= product_qq[0];
-      other_iq <= product_iq[0];
-      other_qi <= product_qi[0];
-      other_square_i <= square_i[0];
-      other_square_q <= square_q[0];
+      if (valid_1) begin
+        other_ii <= product_ii[0];
+        other_qq <= product_qq[0];
+        other_iq <= product_iq[0];
+        other_qi <= product_qi[0];
+        other_square_i <= square_i[0];
+        other_square_q <= square_q[0];
+      end
     end
   end
 
@@ -78,9 +90,11 @@ module tracker_combine
   assign power_scaled = 29'(power_sum >> 4);
 
   always_ff @(posedge clk) begin
-    combined_i <= 30'(product_ii[0]) + 30'(product_qq[0]) + 30'(other_ii) + 30'(other_qq);
-    combined_q <= 30'(product_iq[0]) - 30'(product_qi[0]) + 30'(other_iq) - 30'(other_qi);
-    power <= power_scaled;
+    if (sum_valid) begin
+      combined_i <= 30'(product_ii[0]) + 30'(product_qq[0]) + 30'(other_ii) + 30'(other_qq);
+      combined_q <= 30'(product_iq[0]) - 30'(product_qi[0]) + 30'(other_iq) - 30'(other_qi);
+      power <= power_scaled;
+    end
   end
 
 endmodule

@@ -1,13 +1,13 @@
 // Delay line for the fields that travel with a resource element.
 module tracker_delay #(
   parameter int WIDTH = 1,
-  parameter int DEPTH = 1,
-  parameter bit HOLD = 1'b0
+  parameter int DEPTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
+  output logic [DEPTH-1:0] stage_valid,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data
 );
@@ -35,14 +35,15 @@ module tracker_delay #(
       end
     end
 
-    // With HOLD a stage keeps its element until the next one arrives.
+    // A stage keeps its element until the next one arrives.
     always_ff @(posedge clk) begin
-      if (previous_valid || !HOLD) begin
+      if (previous_valid) begin
         data[stage] <= previous_data;
       end
     end
   end
 
+  assign stage_valid = valid;
   assign out_valid = valid[DEPTH-1];
   assign out_data = data[DEPTH-1];
 

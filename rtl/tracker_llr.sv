@@ -50,13 +50,15 @@ module tracker_llr (
   end
 
   always_ff @(posedge clk) begin
-    shift_live <= term_live;
-    shift_carrier <= term_carrier;
-    shift_symbol <= term_symbol;
-    shift_subcarrier <= term_subcarrier;
-    shift_byte <= shifted_byte;
-    shift_high <= high;
-    shift_low <= low;
+    if (term_valid) begin
+      shift_live <= term_live;
+      shift_carrier <= term_carrier;
+      shift_symbol <= term_symbol;
+      shift_subcarrier <= term_subcarrier;
+      shift_byte <= shifted_byte;
+      shift_high <= high;
+      shift_low <= low;
+    end
   end
 
   // SATURATE
@@ -85,11 +87,14 @@ module tracker_llr (
     end
   end
 
+  // The tags and LLRs keep their last element while soft_valid is low.
   always_ff @(posedge clk) begin
-    soft_carrier <= shift_carrier;
-    soft_symbol <= shift_symbol;
-    soft_subcarrier <= shift_subcarrier;
-    soft_data <= llr;
+    if (shift_valid) begin
+      soft_carrier <= shift_carrier;
+      soft_symbol <= shift_symbol;
+      soft_subcarrier <= shift_subcarrier;
+      soft_data <= llr;
+    end
   end
 
 endmodule

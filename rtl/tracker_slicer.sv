@@ -1,7 +1,5 @@
 // 64QAM decision and max-log LLR terms of one resource element.
-module tracker_slicer
-  import chest_pkg::*;
-(
+module tracker_slicer (
   input  logic                   clk,
   input  logic                   load,
   input  logic signed     [29:0] combined_i,
@@ -11,8 +9,6 @@ module tracker_slicer
   output logic            [2:0]  level_q,
   output logic [5:0][31:0]       terms
 );
-
-  localparam bit HOLD = (LANES == 1);
 
   logic signed [31:0] power_1;
   logic signed [31:0] power_2;
@@ -82,11 +78,11 @@ module tracker_slicer
   // STAGE REGISTER
   // At one lane the decision serves the update for two cycles.
   always_ff @(posedge clk) begin
-    if (load || !HOLD) begin
+    if (load) begin
       level_i <= level[0];
       level_q <= level[1];
+      terms <= {term_2[1], term_2[0], term_1[1], term_1[0], term_0[1], term_0[0]};
     end
-    terms <= {term_2[1], term_2[0], term_1[1], term_1[0], term_0[1], term_0[0]};
   end
 
 endmodule

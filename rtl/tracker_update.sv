@@ -122,8 +122,10 @@ module tracker_update
     assign sample_q = sample[23:12];
 
     always_ff @(posedge clk) begin
-      error_i <= (20'(sample_i) <<< 4) - (channel_i * decision_i - channel_q * decision_q);
-      error_q <= (20'(sample_q) <<< 4) - (channel_i * decision_q + channel_q * decision_i);
+      if (lane_valid) begin
+        error_i <= (20'(sample_i) <<< 4) - (channel_i * decision_i - channel_q * decision_q);
+        error_q <= (20'(sample_q) <<< 4) - (channel_i * decision_q + channel_q * decision_i);
+      end
     end
 
     // STAGE 5, E CONJ(X)
@@ -138,16 +140,20 @@ module tracker_update
     logic signed [23:0] gradient_q;
 
     always_ff @(posedge clk) begin
-      level_i_4 <= entry_level_i;
-      level_q_4 <= entry_level_q;
+      if (lane_valid) begin
+        level_i_4 <= entry_level_i;
+        level_q_4 <= entry_level_q;
+      end
     end
 
     assign decision_i_4 = decision(level_i_4);
     assign decision_q_4 = decision(level_q_4);
 
     always_ff @(posedge clk) begin
-      gradient_i <= error_i * decision_i_4 + error_q * decision_q_4;
-      gradient_q <= error_q * decision_i_4 - error_i * decision_q_4;
+      if (valid_4) begin
+        gradient_i <= error_i * decision_i_4 + error_q * decision_q_4;
+        gradient_q <= error_q * decision_i_4 - error_i * decision_q_4;
+      end
     end
 
     // STAGE 6, ROUNDING SHIFT
@@ -160,8 +166,10 @@ module tracker_update
     assign rounded_q = 25'(gradient_q) + half;
 
     always_ff @(posedge clk) begin
-      step_i <= 19'(rounded_i >>> shift);
-      step_q <= 19'(rounded_q >>> shift);
+      if (valid_5) begin
+        step_i <= 19'(rounded_i >>> shift);
+        step_q <= 19'(rounded_q >>> shift);
+      end
     end
 
     // STAGE 7, SATURATED ADD
