@@ -235,10 +235,14 @@ module chest
   end
 
   always_ff @(posedge core_gated_clk) begin
-    re_carrier_q <= skew_carrier;
-    re_symbol_q <= skew_symbol;
-    re_subcarrier_q <= skew_subcarrier;
-    re_data_q <= skew_data;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (skew_valid[p]) begin
+        re_carrier_q[p] <= skew_carrier[p];
+        re_symbol_q[p] <= skew_symbol[p];
+        re_subcarrier_q[p] <= skew_subcarrier[p];
+        re_data_q[p] <= skew_data[p];
+      end
+    end
   end
 
   // ESTIMATE ROUTER
@@ -414,10 +418,14 @@ module chest
   end
 
   always_ff @(posedge core_gated_clk) begin
-    llr_carrier_q <= soft_carrier;
-    llr_symbol_q <= soft_symbol;
-    llr_subcarrier_q <= soft_subcarrier;
-    llr_data_q <= soft_data;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (soft_valid[p]) begin
+        llr_carrier_q[p] <= soft_carrier[p];
+        llr_symbol_q[p] <= soft_symbol[p];
+        llr_subcarrier_q[p] <= soft_subcarrier[p];
+        llr_data_q[p] <= soft_data[p];
+      end
+    end
   end
 
   // LLR MERGE

@@ -54,10 +54,12 @@ module chest_skew
   end
 
   always_ff @(posedge clk) begin
-    lane_carrier_q <= in_carrier;
-    lane_first_q <= in_first;
-    lane_symbol_q <= in_symbol;
-    lane_data_q <= in_data;
+    if (in_valid) begin
+      lane_carrier_q <= in_carrier;
+      lane_first_q <= in_first;
+      lane_symbol_q <= in_symbol;
+      lane_data_q <= in_data;
+    end
   end
 
   // ADMISSION
@@ -348,8 +350,10 @@ module chest_skew
   always_ff @(posedge clk) begin
     fetch_second_q <= second_q;
     fetch_index_q <= slot_index_q;
-    fetch_symbol_q <= symbol_q[slot_index_q];
-    fetch_subcarrier_q <= subcarrier_q[slot_index_q];
+    if (issue) begin
+      fetch_symbol_q <= symbol_q[slot_index_q];
+      fetch_subcarrier_q <= subcarrier_q[slot_index_q];
+    end
   end
 
   // SECOND HALVES
