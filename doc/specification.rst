@@ -187,6 +187,27 @@ carriers and one empty). The block then serves 16 carriers, and the
 32-carrier throughput holds only at two lanes. The recurrence still closes
 in ten cycles.
 
+Stage registers. A data register of the pipeline loads only when the stage
+that feeds it holds an RE, and keeps its element in the empty slots of a
+round and in gaps. This covers the stage 0 and delay-line fields, the
+combine's products, squares and sums, the slicer's decision and LLR terms,
+the update's error, gradient and step registers, and the LLR shift and
+output registers. At one lane the products load for antenna 0 and again
+for antenna 1, and the rest load once per RE as before. The valids load in
+every cycle and carry the reset. Synthesis turns every enable of eight bits
+or more into a clock gate, so the clocks of these registers and the tree
+leaves behind their gates stop in empty cycles. We do this to cut the
+standard-cell power at the workload, where the registers otherwise reload
+the last element in every empty slot.
+
+Every consumer reads these registers only together with their valid: the
+state file write, the prefetch and write-back queue, and the LLR output.
+``soft_carrier``, ``soft_symbol``, ``soft_subcarrier`` and ``soft_data``
+keep the last word while ``soft_valid`` is low. In the top, the RE and LLR
+channel registers, the skew buffer's lane register and its fetch tags load
+on their valids in the same way, and the merge FIFO takes a word only with
+``soft_valid``, so the values at the top's ports do not change.
+
 Prefetch and write-back. A per-carrier register holds the channel of the
 group that follows the current one. When a carrier's RE enters a new group,
 stage 0 takes the prefetched channel, the old channel joins the write-back
