@@ -192,18 +192,17 @@ that feeds it holds an RE, and keeps its element in the empty slots of a
 round and in gaps. This covers the stage 0 and delay-line fields, the
 combine's products, squares and sums, the slicer's decision and LLR terms,
 the update's error, gradient and step registers, and the LLR shift and
-output registers. At one lane the products load for antenna 0 and again
-for antenna 1, and the rest load once per RE as before. The valids load in
-every cycle and carry the reset. Synthesis turns every enable of eight bits
+output registers. At one lane the registers that take the two antennas in
+turn load in both cycles of the RE. The valids load in every cycle and
+carry the reset. Synthesis turns every enable of eight bits
 or more into a clock gate, so the clocks of these registers and the tree
 leaves behind their gates stop in empty cycles. We do this to cut the
-standard-cell power at the workload, where the registers otherwise reload
-the last element in every empty slot.
+standard-cell power at the workload, where these registers would otherwise
+be clocked in every empty slot.
 
-Every consumer reads these registers only together with their valid: the
-state file write, the prefetch and write-back queue, and the LLR output.
-``soft_carrier``, ``soft_symbol``, ``soft_subcarrier`` and ``soft_data``
-keep the last word while ``soft_valid`` is low. In the top, the RE and LLR
+The state file write and the LLR output read these registers only together
+with their valid. ``soft_carrier``, ``soft_symbol``, ``soft_subcarrier``
+and ``soft_data`` keep the last word while ``soft_valid`` is low. In the top, the RE and LLR
 channel registers, the skew buffer's lane register and its fetch tags load
 on their valids in the same way, and the merge FIFO takes a word only with
 ``soft_valid``, so the values at the top's ports do not change.
