@@ -125,9 +125,9 @@ module tracker
   end
 
   // COMBINE
-  // The combine's registers load on the valids of the delay line beside it,
-  // so sum_valid marks the cycle in which the products of both antennas are
-  // registered (one cycle after valid_1 at one lane).
+  // The combine loads on the valids of the delay line beside it. sum_valid
+  // marks the products of both antennas in their registers, which at one
+  // lane is a cycle after valid_1.
   logic [COMBINE_STAGES-1:0] combine_valid;
   logic                      valid_1;
   logic                      sum_valid;

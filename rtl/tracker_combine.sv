@@ -4,7 +4,7 @@ module tracker_combine
 (
   input  logic                    clk,
   input  logic                    valid_0,       // channel and samples hold an element
-  input  logic                    valid_1,
+  input  logic                    valid_1,       // antenna 1 in place at one lane
   input  logic                    sum_valid,     // products of both antennas registered
   input  logic [32*LANES-1:0]     channel,
   input  logic [24*LANES-1:0]     samples,
