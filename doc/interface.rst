@@ -316,7 +316,7 @@ and 4 at one.
    * - ``soft_data``
      - out
      - 48
-     - six LLR bytes
+     - six LLR bytes, held with the tag while ``soft_valid`` is low
    * - ``cfg_enable``
      - in
      - 8
