@@ -6,3 +6,6 @@ set_opt_config -keep_reset_gates 1
 # the top these cures put about 7,000 buffers on nets into and over the
 # partitions.
 set_signoff_parts -noise_cures 0
+
+# Slack beyond the repair targets goes to area and power, not to more speed.
+set_opt_config -spend_slack 1

@@ -34,8 +34,11 @@ set_thread_count 4
 # CLOCK GATES
 # Register enables of eight bits or more become clock gates, which the
 # architecture asks for below the root gates. Their test enables are joined
-# to scan_en by the layout flow.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
+# to scan_en by the layout flow. One gate serves up to 128 bits of an
+# enable and the clock tree is built behind it. Left to drive strength, the
+# gates took 13 to 15 bits each, and the ungated tree then reached 698 gates
+# at the top, each switching in every cycle.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 128
 
 # REGISTERS
 # Registers keep their names and polarity, so that the RTL check of sign-off
