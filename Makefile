@@ -116,7 +116,7 @@ finish-chest: build/chest/fill.def
 # sign-off mode, are repaired in the routed layout. With none left, the
 # filled layout is final as it is.
 build/%/eco.stamp: build/%/fill.def FORCE
-	$(call stamp,build/$*/fill.def $(FLOW_COMMON) flow/eco.tcl constraints/$*_common.sdc \
+	$(call stamp,build/$*/fill.def $(FLOW_COMMON) flow/eco.tcl flow/recover.tcl constraints/$*_common.sdc \
 	  $(foreach mode,func shift capture,constraints/$*_$(mode).sdc),$(PNR))
 build/%/final.def: build/%/eco.stamp
 	LEVEL=$* $(PNR) flow/eco.tcl > build/$*/eco.log 2>&1

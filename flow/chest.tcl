@@ -72,6 +72,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 
 # CLOCK TREE
 set cts_max_skew 30                     ;# ps
+# Trunk wires longer than this gave 105 ps of slew on global routes.
+set cts_buffer_distance 50              ;# um
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # The ring's registers take scan_clk_top in the test modes, as the core's
@@ -79,18 +81,28 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 # to the core tree's mean arrival.
 set matched_trees {ring_clk clk}        ;# delayed clock, clock it meets
 set match_buffer BUFx4_ASAP7_75t_L
-set cts_setup_margin 10                 ;# ps
+# Repairs give slack beyond their margin to area and power, so the margins
+# hold the specification's 20 ps of setup at SS above the sign-off figure,
+# which lies a few ps over the flow's own.
+set cts_setup_margin 30                 ;# ps
 set cts_hold_margin 10                  ;# ps
 
 # ROUTE
-set route_setup_margin 5                ;# ps
+set route_setup_margin 25               ;# ps
 set route_hold_margin 5                 ;# ps
 
 # ECO
 # A round runs while setup or hold slack is under these margins in any
 # sign-off mode, and hold repair then aims further on.
-set eco_setup_margin 5                  ;# ps
+set eco_setup_margin 20                 ;# ps
 set eco_hold_margin 2                   ;# ps
 set eco_hold_target 10                  ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_rounds 3
+
+# POWER RECOVERY
+# Cells with this much setup slack through them go one threshold up, in
+# passes from the largest step down, and setup is kept above the margin in
+# every mode.
+set recover_steps {60 35}               ;# ps
+set recover_setup_margin 25             ;# ps

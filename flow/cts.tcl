@@ -158,7 +158,8 @@ foreach port [scan_clock_ports] {
 # CLOCK TREE
 # Gates in the clock network are not copied, so each clock mux stays the
 # single root of its scan tree.
-clock_tree_synthesis -max_skew $cts_max_skew -buf_list $clock_buffers -no_gate_clones
+clock_tree_synthesis -max_skew $cts_max_skew -buf_list $clock_buffers -no_gate_clones \
+  -distance_between_buffers $cts_buffer_distance
 
 # A gate whose few registers the tree builder left on its own output gets a
 # buffer, so that no clock pin hangs on an unbuilt tree.

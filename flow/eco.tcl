@@ -121,6 +121,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   fill_rows
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
+# POWER RECOVERY
+source flow/recover.tcl
+
 check_placement
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
 

@@ -7,6 +7,15 @@ set_thread_count 4
 set vts {L R SL}                        ;# the first gives flops and clock buffers
 set corner_tags {slow SS typical TT fast FF}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# The delay cells have one input, so their fractional size crowds no pins.
+# Hold repair takes one of them for a chain of two or three buffers.
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+proc bar_cells {} {
+  global barred_cells delay_cells
+  set_dont_use $barred_cells
+  unset_dont_use [get_lib_cells $delay_cells]
+}
 
 proc library_files {corner} {
   global platform vts corner_tags blocks
@@ -70,7 +79,7 @@ proc load_design {from {corners slow} {sdc ""}} {
   }
   read_sdc $sdc
   source $platform/setRC.tcl
-  set_dont_use $barred_cells
+  bar_cells
   # Settings of the layout tool's own, kept beside its other commands.
   if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 }
@@ -83,7 +92,7 @@ proc load_modes {from modes corners} {
   foreach corner $corners { read_libraries $corner }
   read_db $from
   source $platform/setRC.tcl
-  set_dont_use $barred_cells
+  bar_cells
   if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
   foreach mode $modes {
     set_mode $mode
