@@ -16,12 +16,25 @@ module sram_256x64 (
 
   assign macro_enable = enable & !scan_en;
 
+  // CLOCK GATE
+  // The macro takes its clock power in every clock cycle, enabled or not, so
+  // its clock stops in cycles without an access. Read data then keeps the
+  // last word read, where the macro model would go unknown.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable)
   );
 
