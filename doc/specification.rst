@@ -251,6 +251,15 @@ Liberty view. No store is read and written in one cycle. Timing through
 the macros carries a 10% derate, and figures that rest on their views are
 estimates.
 
+Each macro is clocked through a clock gate in its wrapper, enabled by the
+macro's chip enable. The macros' views charge their clock energy on every
+edge whether or not the chip enable is set, and the stores are idle in most
+cycles. Between accesses the read data holds the last word read. Every
+store uses its read data only in the cycle after a read. In the skew
+buffer the RE output and the second-half register follow a registered read
+issue, and in the partition the copy's landing follows a channel-store
+read and the prefetch entry a tracked-store read.
+
 Tracked-store arbitration, highest first: copy writes, write-backs,
 prefetch reads. A prefetch of a carrier under copy waits for the copy to
 end. Channel-store arbitration: copy reads, then estimate writes.
@@ -447,8 +456,10 @@ stage 9, the write-back queue, the prefetches and up to eight copies. It is
 also raised for 512 cycles after an apply. The partition's gate enable is
 ``re_active`` or its own reset. The top's own gate enable is any traffic
 or held enable, its reset, or a pending ring request. Reset and crossing
-synchronizers sit on the ungated clock. The test enable of every gate is
-``scan_en``, so gates are open in shift and work normally in capture.
+synchronizers sit on the ungated clock. Below the root gates, each SRAM
+macro has a gate of its own on its chip enable (see Memories). The test
+enable of every gate is ``scan_en``, so gates are open in shift and work
+normally in capture.
 
 Every pin of a clock network, from the port through its buffers, gates and
 muxes to the clock pins of flops, latches and macros, is held to 60 ps at
