@@ -477,7 +477,11 @@ also raised for 512 cycles after an apply. The partition's gate enable is
 ``re_active`` or its own reset. The top's own gate enable is any traffic
 or held enable, its reset, or a pending ring request. Reset and crossing
 synchronizers sit on the ungated clock. Below the root gates, each SRAM
-macro has a gate of its own on its chip enable (see Memories). The test
+macro has a gate of its own on its chip enable (see Memories), and
+synthesis turns every register enable of eight bits or more into a gate,
+one gate for up to 128 bits of an enable, with a buffer tree behind it.
+Gates that served 13 to 15 bits each put 699 gates on the top's ungated
+tree, all clocked in every cycle (R14). The test
 enable of every gate is ``scan_en``, so gates are open in shift and work
 normally in capture.
 
