@@ -52,7 +52,7 @@ Runs
      - not run
    * - R15d
      - R15c, and timing-driven placement keeps no buffers of its own
-     - see below
+     - 8.254
      - 17.492
 
 R15b is the flow that we kept. Spending spare slack gains little in the
