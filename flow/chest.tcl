@@ -105,4 +105,6 @@ set eco_rounds 3
 # passes from the largest step down, and setup is kept above the margin in
 # every mode.
 set recover_steps {60 35}               ;# ps
-set recover_setup_margin 25             ;# ps
+# Sign-off read the top's worst path, from the llr_ready port, 6.3 ps under
+# the flow's figure (R16), so the top keeps more.
+set recover_setup_margin 30             ;# ps

@@ -48,8 +48,10 @@ set recovered {}
 set kept {}
 # A slower cell can also take hold slack, through the slew that it gives
 # the register's data pin, so hold is kept at what the ECO left or at the
-# ECO's target.
+# ECO's target. Setup is kept at the margin, or at what the ECO left where
+# that is less.
 set hold_floor [expr {min([sta::worst_slack -min], $eco_hold_target)}]
+set setup_floor [expr {min([sta::worst_slack -max], $recover_setup_margin)}]
 
 proc give_back {name} {
   upvar recovered recovered kept kept
@@ -71,10 +73,10 @@ foreach step $recover_steps {
     incr count
   }
   set given_back 0
-  while {[sta::worst_slack -max] < $recover_setup_margin || [sta::worst_slack -min] < $hold_floor
+  while {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor
          || [limit_violations] > 0} {
     set undone 0
-    set paths [concat [find_timing_paths -path_delay max -slack_max $recover_setup_margin -group_path_count 200] \
+    set paths [concat [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 200] \
                       [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 200]]
     foreach path $paths {
       foreach point [get_property $path points] {
@@ -91,8 +93,8 @@ foreach step $recover_steps {
   puts [format "recover: step %.0f ps, %d swaps, %d given back, setup %.2f ps, hold %.2f ps" \
           $step $count $given_back [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-if {[sta::worst_slack -max] < $recover_setup_margin} {
-  error [format "recover: setup %.2f ps is under the margin" [sta::worst_slack -max]]
+if {[sta::worst_slack -max] < $setup_floor} {
+  error [format "recover: setup %.2f ps is under %.2f ps" [sta::worst_slack -max] $setup_floor]
 }
 puts "recover: [dict size $recovered] cells in all"
 
