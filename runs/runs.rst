@@ -144,3 +144,33 @@ Runs
      - 0
      - 3,053 / 7,360
      - ``r13_release_1_1.rst``
+   * - R14
+     - both
+     - power breakdown of the R13 layouts, no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r14_power_breakdown.rst``
+   * - R15
+     - both
+     - routed layouts in scratch builds, sign-off power check only
+     - +25.3 (tracker), +27.5 (chest), flow figures (R15b)
+     - 0
+     - +9.8 (tracker), +8.5 (chest), flow figures (R15b)
+     - 0
+     - 0
+     - 2,963 / 7,401 (R15b)
+     - ``r15_flow_power.rst``
+   * - R16
+     - both
+     - routed layouts in scratch builds, sign-off power, slack, electrical and clocks checks, own timing checks
+     - +31.5 (tracker), +28.8 (chest, R16c)
+     - 0
+     - +8.7 (tracker), +5.2 (chest)
+     - 0
+     - 0
+     - 3,002 / 7,439
+     - ``r16_power_candidate.rst``
