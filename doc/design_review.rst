@@ -280,3 +280,47 @@ built, and its findings V1 to V6 were applied after it.
      - Every pad lies over three straps of its net in the floorplan (288
        feed points, 12 a bump). No change.
      - R07, floorplan check
+
+Third table: the power changes of release 1.2
+---------------------------------------------
+
+The stage registers that hold in empty slots, the SRAM clock gates and the
+clock gates of up to 128 bits went to one reader with only the
+requirements and the changed plan, while the release run (R17) was built.
+The reader worked resets of one domain in mid-traffic and the cycle after,
+reads and writes of one store in consecutive cycles, one lane, the root
+gate closing behind an open SRAM gate and ``scan_en`` at the gate latches,
+and found these two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The SRAM gates take ``scan_en`` as their test enable, as every gate
+       does, so in shift every macro is still clocked while its chip
+       enable is held low. The gate saves nothing in shift, and the
+       macros' read data goes unknown in the shift simulation.
+     - minor
+     - None in release 1.2. Shift behaves as in release 1.1, the shift
+       windows' power counts the macro clocks, and the scan simulation
+       already takes the read data as unknown. A gate whose test enable is
+       tied low would be the one gate outside the rule that ``scan_en``
+       opens every gate, which the ``scan-enable`` check holds.
+     - own checks ``scan``, ``shift_ir``, ``scan-enable``
+   * - P2
+     - No test sees the new enables: a stage enable or an SRAM gate enable
+       stuck at 1 changes no port of the top, and ``soft_*`` hold only at
+       the partition's ports.
+     - minor
+     - None in release 1.2. The survivor that the mutant check found is
+       argued in ``tb/README.rst``. An SRAM gate enable stuck at 0 stops
+       its memory, which every functional test finds. Bound assertions
+       that each gated register holds while its valid is low are the
+       proposed fix.
+     - ``tb/README.rst``, functional runs
