@@ -6,8 +6,8 @@ carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
 in a 2x2 array, with the top's own logic in strips round them: the skew
 buffers on the west side, the LLR merge on the east side, the estimate
 router on the north side and the ring, clocking and test logic on the south
-side. The die is 317.1 x 198.2 um (62,840 um2) and holds 125,298
-standard cells (R13) and twelve memories, four 256x128 in the west
+side. The die is 316.3 x 197.6 um (62,520 um2) and holds 127,258
+standard cells (R17) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
 We give here what a chip team needs to place the block, feed it and test
@@ -99,14 +99,14 @@ derate on cells and wires (10% on the memories).
      - result
      - run
    * - top, its partitions by their views
-     - setup +64.0 ps (func SS), hold +6.3 ps (shift FF)
-     - R13
+     - setup +28.8 ps (func SS), hold +5.2 ps (shift FF)
+     - R17
    * - partition
-     - setup +46.0 ps (func SS), hold +9.4 ps (FF)
-     - R13
+     - setup +31.5 ps (func SS), hold +8.7 ps (FF)
+     - R17
    * - flat across the hierarchy
-     - setup +41.0 ps (func SS), hold +3.9 ps (func FF)
-     - R13
+     - setup +25.1 ps (func SS), hold +4.2 ps (func FF)
+     - R17
 
 Clocks and modes
 ----------------
@@ -142,8 +142,8 @@ Clocks and modes
 
 All clocks have a 50% duty cycle. The scan clocks share one period, and
 each partition's edge must follow the previous clock's by 2 ns, with the
-top's edge 2 ns after partition 3's. Adjacent edges are at least 1.799 ns
-apart at the flops (P0 to P1 at SS, R13), against the required 1.6 ns.
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.706 ns
+apart at the flops (top to P0 at SS, R17), against the required 1.6 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -246,7 +246,7 @@ Rates and back-pressure
 Scan
 ----
 
-The block has 67 chains of 353 to 356 flops (R13). ``scan_in`` and
+The block has 67 chains of 353 to 356 flops (R17). ``scan_in`` and
 ``scan_out`` are 67 bits wide, with their pins on the south edge.
 
 .. list-table::
@@ -286,8 +286,8 @@ late in the scan period: after the edges of all four partitions and before
 the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value must reach the block's pin 8.2 to
 8.9 ns after that edge, counted from the clock's mean arrival at the top's
-registers (0.41 ns at SS, 0.24 ns at FF). At the pins that is
-about 0.44 to 1.31 ns after the edge of ``scan_clk_part3``. The
+registers (0.55 ns at SS, 0.32 ns at FF in R17). At the pins that is
+about 0.52 to 1.57 ns after the edge of ``scan_clk_part3``. The
 top takes the change at its next ``scan_clk_top`` edge and each partition at
 its edge of the next period, so every level captures in the same period, in
 the order of a shift period. The clocks need not be stopped. The first
@@ -303,7 +303,7 @@ kit's clock gates and leaves every flop behind a gate untimed. A chip's STA
 of shift must do the same. Each level builds a buffer tree for it from its
 pin, which repair then sizes.
 
-.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R12, SS and FF)
+.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R17, SS and FF)
    :header-rows: 1
 
    * - pin
@@ -316,24 +316,25 @@ pin, which repair then sizes.
      - 8.9 ns
    * - partition 0, ``scan_en``
      - its clock edge at its pin
-     - 6.39 ns
-     - 7.32 ns
+     - 6.47 ns
+     - 7.50 ns
    * - partition 1, ``scan_en``
      - its clock edge at its pin
-     - 4.44 ns
-     - 5.41 ns
+     - 4.52 ns
+     - 5.56 ns
    * - partition 2, ``scan_en``
      - its clock edge at its pin
-     - 2.39 ns
-     - 3.32 ns
+     - 2.50 ns
+     - 3.56 ns
    * - partition 3, ``scan_en``
      - its clock edge at its pin
-     - 0.43 ns
-     - 1.38 ns
+     - 0.52 ns
+     - 1.57 ns
 
 A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
-it, and the top meets that. The window leaves 560 ps of setup at the
-top's registers and 347 ps of hold at the partitions (worst of SS and FF).
+it, and the top meets that. The window leaves 309 ps of setup at the
+top's clock gates (the test enable of a skew SRAM's gate) and 435 ps of
+hold at the partitions (worst of SS and FF).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -346,7 +347,7 @@ Power
 
 The block is fed from one bump array of 6 x 4 bumps on a 50 um pitch,
 centred on the die, with VDD and VSS alternating as a checkerboard (12 of
-each). The pads are 16 um square and the first bump is at (33.5, 24.1) um.
+each). The pads are 16 um square and the first bump is at (33.2, 23.8) um.
 The bump list in the views gives each bump's name, net and position. The grid uses these layers.
 
 .. list-table::

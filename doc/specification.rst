@@ -295,7 +295,7 @@ in each skew buffer. One lane gives 72,000 cells in all, so two lanes stay
 nearest to the planned 118,000 instances as well as being the only build
 that carries 32 carriers.
 
-.. list-table:: Cells, planned and measured (R13)
+.. list-table:: Cells, planned and measured (R17)
    :header-rows: 1
 
    * - level
@@ -304,16 +304,16 @@ that carries 32 carriers.
      - routed
    * - partition (each)
      - 26,000
-     - 18,604
-     - 21,308
+     - 18,058
+     - 20,900
    * - top, own logic
      - 14,000
-     - 30,131
-     - 40,066
+     - 30,064
+     - 43,658
    * - all levels
      - 118,000
-     - 104,547
-     - 125,298
+     - 102,296
+     - 127,258
 
 The sign-off limit on each level's cells is twice its planned size.
 
@@ -343,11 +343,11 @@ macros at 54%. The figures of the current synthesis are:
    * - item
      - size
    * - die
-     - 317.1 x 198.2 um (1.60:1, 62,840 um2, R13)
+     - 316.3 x 197.6 um (1.60:1, 62,520 um2, R17)
    * - partition
-     - 97.5 x 76.1 um
+     - 97.3 x 75.6 um
    * - west column
-     - 81.6 um
+     - 81.4 um
    * - channels
      - 10 um
 
@@ -366,8 +366,8 @@ Bumps and power grid
 
 The block is fed from one bump array at 50 um pitch. The floorplan places
 one bump in each 50 um square that the die holds, rounded, so the
-317.1 x 198.2 um die carries 6 x 4 bumps, centred, with the first at
-(33.5, 24.1) um and nearest centres 50 um apart. VDD and VSS alternate as a
+316.3 x 197.6 um die carries 6 x 4 bumps, centred, with the first at
+(33.2, 23.8) um and nearest centres 50 um apart. VDD and VSS alternate as a
 checkerboard (VDD where row plus column is even), so each rail has 12 bumps
 and neither loses a row. Same-rail bumps then sit 70.7 um apart on the
 diagonal, and each serves about 5,000 um2 of the die. The pads are 16 um
@@ -588,8 +588,8 @@ running, late in the scan period: after the edges of all four partitions
 and before the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value reaches the block's pin 8.2 to 8.9 ns
 after that edge, counted from its mean arrival at the top's registers
-(0.41 ns at SS and 0.24 ns at FF in run record R12, so about 0.44 to
-1.31 ns after the edge of ``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
+(0.55 ns at SS and 0.32 ns at FF in run record R17, so about 0.52 to
+1.57 ns after the edge of ``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
 top at the next ``scan_clk_top`` edge, and partitions 0 to 3 at their edges
 of the next period. A capture cycle is therefore the same period at every
 level, in the same staggered order as a shift cycle, and the memories are
@@ -625,9 +625,9 @@ it is not needed.
 
 At the partition the only clock is ``clk``. Its test-mode constraints allow
 ``scan_en`` to arrive up to 8 ns after the partition's clock edge, because
-the top passes it to partition 0 about 7.4 ns after that partition's edge
+the top passes it to partition 0 about 7.5 ns after that partition's edge
 (6 ns of stagger, the window and the top's tree), and no earlier than that
-edge, which partition 3 sees about 0.6 ns before the change.
+edge, which partition 3 sees about 0.5 ns before the change.
 
 Budgets
 -------
