@@ -394,23 +394,23 @@ memories' typical views and are estimates.
    * - top grid
      - 1.8%
      - workload
-     - VDD 1.61%, VSS 1.35%
-     - R13
+     - VDD 1.51%, VSS 1.68%
+     - R17
    * - partition grid
      - 0.6%
      - workload
-     - VDD 0.32%, VSS 0.30%
-     - R13
+     - VDD 0.12%, VSS 0.12%
+     - R17
    * - bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 2.04% (P3 VDD)
-     - R13
+     - 2.25% (top VSS)
+     - R17
    * - each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 1.22% (P3 window)
-     - R13
+     - 1.66% (top window)
+     - R17
 
 .. list-table:: Power
    :header-rows: 1
@@ -420,25 +420,29 @@ memories' typical views and are estimates.
      - corner
      - run
    * - idle (clock running, no samples or estimates), standard cells
-     - 2.61 mW
+     - 1.96 mW
      - SS
-     - R13
+     - R17
    * - full load, standard cells
-     - 47.73 mW
+     - 42.70 mW
      - SS
-     - R13
-   * - workload, whole block with memories (estimate)
-     - 110.56 mW, of which 18.12 mW for each partition
+     - R17
+   * - workload, standard cells (sign-off)
+     - 48.40 mW, of which 7.87 mW for each partition
      - TT
-     - R13
+     - R17
+   * - workload, whole block with memories (estimate)
+     - 81.85 mW, of which 12.20 mW for each partition
+     - TT
+     - R17
    * - shift window of ``scan_clk_top``
-     - 34.63 mW over 2.0 ns
+     - 34.36 mW over 2.0 ns
      - SS
-     - R13
+     - R17
    * - shift window of ``scan_clk_part0`` to ``scan_clk_part3``
-     - 16.73, 22.07, 16.80 and 16.75 mW over 2.0 ns
+     - 16.15, 21.49, 16.25 and 16.19 mW over 2.0 ns
      - SS
-     - R13
+     - R17
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -516,12 +520,12 @@ in capture) is compared with the top's own STA of the same mode and corner
 parasitics). They must agree within 5 ps or 1% of the slack, whichever is
 larger. The view's tables are interpolated in slew and load, and the
 wrapper sees each port's load through the view's pin capacitance, which
-moved a slack by up to 2.2 ps here. The 1% covers the setup slacks of about
+moved a slack by up to 2.6 ps here. The 1% covers the setup slacks of about
 6 ns. A port that is missing from a run, or has a slack in one run and none
 in the other, fails the check, as do a scan clock that is not a clock pin
 and a missing scan arc.
 
-.. list-table:: Read-back of the R13 layouts through the top's test-mode views
+.. list-table:: Read-back of the R17 layouts through the top's test-mode views
    :header-rows: 1
 
    * - mode
@@ -530,14 +534,14 @@ and a missing scan arc.
      - FF
      - verdict
    * - shift, 134 ports
-     - 1.88 ps (``scan_in[38]`` setup)
-     - 2.15 ps (``scan_in[41]`` hold)
-     - 2.12 ps (``scan_in[38]`` setup)
+     - 2.53 ps (``scan_in[48]`` hold)
+     - 2.64 ps (``scan_in[48]`` hold)
+     - 2.21 ps (``scan_in[48]`` hold)
      - pass
    * - capture, 135 ports
-     - 1.88 ps (``scan_in[38]`` setup)
-     - 2.15 ps (``scan_in[41]`` hold)
-     - 2.12 ps (``scan_in[38]`` setup)
+     - 2.53 ps (``scan_in[48]`` hold)
+     - 2.64 ps (``scan_in[48]`` hold)
+     - 2.21 ps (``scan_in[48]`` hold)
      - pass
 
 The figures are the largest difference between the wrapper and the top's
@@ -602,11 +606,15 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at sign-off (R13). The known weaknesses are these:
+Nothing is open at sign-off (R17). The known weaknesses are these:
 
-- Hold margins are thin, +6.3 ps at the partitions' scan inputs in shift,
-  +9.4 ps inside the partition and +3.9 ps flat inside a partition, on top
-  of the 8 ps hold uncertainty.
+- Hold margins are thin, +5.2 ps at the partitions' scan inputs in shift,
+  +8.7 ps inside the partition and +4.2 ps flat at func FF, on top of the
+  8 ps hold uncertainty.
+- Each memory is clocked through a clock gate on its chip enable, so a
+  memory that replaces one of the models must not need clock edges
+  without an access. Between accesses its output holds the last word
+  read, and the design reads it only in the cycle after a read.
 - Every figure through a memory and every drop figure rests on the
   memories' typical-only views.
 - The clock selects are plain AO22 cells, not glitch-free, so
