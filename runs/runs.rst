@@ -174,3 +174,13 @@ Runs
      - 0
      - 3,002 / 7,439
      - ``r16_power_candidate.rst``
+   * - R17
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, release runs
+     - +31.5 (tracker), +28.8 (chest), +25.1 (flat)
+     - 0
+     - +8.7 (tracker), +5.2 (chest), +4.2 (flat)
+     - 0
+     - 0
+     - 3,002 / 7,439
+     - ``r17_release_1_2.rst``
