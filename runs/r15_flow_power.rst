@@ -56,8 +56,9 @@ Runs
      - 17.492
 
 R15b is the flow that we kept. Spending spare slack gains little in the
-partition (0.03 mW) but it is the only variant in which the top reached
-17.13 mW, and R15d lost 2 to 3 ps of hold at both levels. The clock power
+partition (0.03 mW). Of the two variants laid out at the top, R15b reached
+17.13 mW and R15d 17.49 mW, and R15d also lost 2 to 4 ps of hold at both
+levels. The clock power
 fell from 1.167 to 0.984 mW in the partition and from 4.769 to 3.488 mW at
 the top, and synthesis infers 22 gates in the partition and 147 at the top.
 
