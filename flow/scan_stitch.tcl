@@ -1,8 +1,9 @@
 # SCAN STITCHING
-# Chains are cut by location after the first global placement. The flops are
-# split into vertical strips of equal count, one a chain, and each strip is
-# walked up its west half and down its east half, so both ends of a chain lie
-# at the south edge beside the scan pins.
+# Chains are cut after the first global placement. Flops are taken gate by
+# gate, so that a chain passes from one clock gate's flops to the next only a
+# few times. A step between the branches of two gates carries their skew,
+# which hold repair pays for with a delay cell at nearly every such step,
+# while a step under one gate has the skew of a single branch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -30,6 +31,23 @@ proc clock_root {flop} {
     } else {
       return [$cell getName]
     }
+  }
+  return ""
+}
+
+# The first clock gate ahead of a flop, or the root of its clock where no
+# gate is.
+proc clock_gate_of {flop} {
+  set iterm [$flop findITerm CLK]
+  for {set hop 0} {$hop < 32} {incr hop} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [[lindex [$net getBTerms] 0] getName] }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [$cell getName] }
+    set iterm [$cell findITerm A]
   }
   return ""
 }
@@ -119,7 +137,7 @@ foreach flop $flops {
   set domain core
   if {[info exists ring_clock_root] && [string match $ring_clock_root [clock_root $flop]]} { set domain ring }
   lassign [$flop getLocation] x y
-  lappend units [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $domain $members]
+  lappend units [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $domain $members [clock_gate_of $flop]]
 }
 set total [llength $flops]
 
@@ -142,26 +160,136 @@ if {[llength $inputs] != $scan_chains || [llength $outputs] != $scan_chains} {
 }
 
 # ORDER
-set units [lsort -real -index 0 $units]
-set chains {}
-set taken 0
-set strip {}
-set chain_index 0
+# The core's gates are visited in vertical bands across the die, up one band
+# and down the next, by the centre of their flops. Inside a gate the walk
+# goes to the nearest flop left, from where the last gate ended.
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc centre {members} {
+  set x [expr {[tcl::mathop::+ {*}[lmap unit $members { lindex $unit 0 }]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap unit $members { lindex $unit 1 }]] / [llength $members]}]
+  list $x $y
+}
+
+proc nearest_walk {members here} {
+  set walk {}
+  while {[llength $members]} {
+    set best 0
+    set best_distance 1e30
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set step [distance $here [lindex $members $index]]
+      if {$step < $best_distance} {
+        set best $index
+        set best_distance $step
+      }
+    }
+    set here [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend walk $here
+  }
+  return $walk
+}
+
+proc member_count {units} {
+  tcl::mathop::+ 0 {*}[lmap unit $units { llength [lindex $unit 3] }]
+}
+
+set groups {}
+set ring_units {}
 foreach unit $units {
-  lappend strip $unit
-  incr taken [llength [lindex $unit 3]]
-  set due [expr {round(double($total) * ($chain_index + 1) / $scan_chains)}]
-  if {$taken >= $due || $unit eq [lindex $units end]} {
-    set ring [lsort -real -index 1 [lmap unit $strip { if {[lindex $unit 2] ne "ring"} continue; set unit }]]
-    set core [lmap unit $strip { if {[lindex $unit 2] ne "core"} continue; set unit }]
-    set half [expr {[llength $core] / 2}]
-    set west [lsort -real -index 1 [lrange $core 0 [expr {$half - 1}]]]
-    set east [lsort -real -decreasing -index 1 [lrange $core $half end]]
-    lappend chains [list $west $ring $east]
-    set strip {}
-    incr chain_index
+  if {[lindex $unit 2] eq "ring"} {
+    lappend ring_units $unit
+  } else {
+    dict lappend groups [lindex $unit 4] $unit
   }
 }
+set centres [lmap gate [dict keys $groups] { list {*}[centre [dict get $groups $gate]] $gate }]
+set core_box [$block getCoreArea]
+set left [expr {double([$core_box xMin]) / $dbu}]
+set width [expr {double([$core_box xMax] - [$core_box xMin]) / $dbu}]
+set bands [expr {max(1, int(round(sqrt([llength $centres]))))}]
+set walk {}
+set here [list $left 0.0]
+for {set band 0} {$band < $bands} {incr band} {
+  set in_band [lmap centre $centres {
+    if {min($bands - 1, int(([lindex $centre 0] - $left) / $width * $bands)) != $band} continue
+    set centre
+  }]
+  set in_band [lsort -real -index 1 $in_band]
+  if {$band % 2} { set in_band [lreverse $in_band] }
+  foreach centre $in_band {
+    set gate_walk [nearest_walk [dict get $groups [lindex $centre 2]] $here]
+    lappend walk {*}$gate_walk
+    set here [lindex $gate_walk end]
+  }
+}
+
+# CHAINS
+# The walk is cut into chains of equal count. The ring's flops go to the
+# middle of the chains that pass nearest to them, half a chain each at most,
+# so that no scan port meets them (see below).
+proc cut {walk sizes} {
+  set pieces {}
+  set start 0
+  set taken 0
+  set due 0
+  foreach size $sizes {
+    set due [expr {$due + $size}]
+    set end $start
+    while {$end < [llength $walk] && $taken < $due} {
+      incr taken [llength [lindex [lindex $walk $end] 3]]
+      incr end
+    }
+    lappend pieces [lrange $walk $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $pieces
+}
+
+set chain_sizes {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_sizes [expr {round(double($total) * ($chain + 1) / $scan_chains) - round(double($total) * $chain / $scan_chains)}]
+}
+set ring_shares [lrepeat $scan_chains 0]
+if {[llength $ring_units]} {
+  set ring_total [member_count $ring_units]
+  set ring_centre [centre $ring_units]
+  set ring_chains [expr {int(ceil(2.0 * $ring_total / ($total / double($scan_chains))))}]
+  set near {}
+  set chain 0
+  foreach piece [cut $walk $chain_sizes] {
+    if {[llength $piece]} { lappend near [list $chain [distance [centre $piece] $ring_centre]] }
+    incr chain
+  }
+  set near [lrange [lsort -real -index 1 $near] 0 [expr {$ring_chains - 1}]]
+  set near [lsort -integer [lmap entry $near { lindex $entry 0 }]]
+  set given 0
+  foreach chain $near {
+    set share [expr {round(double($ring_total) * ([lsearch $near $chain] + 1) / $ring_chains) - $given}]
+    lset ring_shares $chain $share
+    incr given $share
+  }
+}
+set core_sizes [lmap size $chain_sizes share $ring_shares { expr {$size - $share} }]
+set pieces [cut $walk $core_sizes]
+set ring_walk [nearest_walk $ring_units [lindex $ring_units 0]]
+set chains {}
+set ring_start 0
+foreach piece $pieces share $ring_shares {
+  set ring {}
+  set ring_taken 0
+  while {$ring_taken < $share && $ring_start < [llength $ring_walk]} {
+    set unit [lindex $ring_walk $ring_start]
+    lappend ring $unit
+    incr ring_taken [llength [lindex $unit 3]]
+    incr ring_start
+  }
+  set half [expr {[llength $piece] / 2}]
+  lappend chains [list [lrange $piece 0 [expr {$half - 1}]] $ring [lrange $piece $half end]]
+}
+if {$ring_start < [llength $ring_walk]} { error "scan stitch: [expr {[llength $ring_walk] - $ring_start}] ring flops left over" }
 
 # WIRING
 # SDFH has only QN, so every stage inverts, and scan_chains.txt keeps the
@@ -185,16 +313,16 @@ set lockups 0
 set longest 0
 set shortest $total
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  lassign [lindex $chains $chain] west ring east
+  lassign [lindex $chains $chain] first ring second
   set order {}
-  foreach unit [concat $west $ring $east] { lappend order {*}[lindex $unit 3] }
+  foreach unit [concat $first $ring $second] { lappend order {*}[lindex $unit 3] }
   set input [lindex $inputs $chain]
   set output [lindex $outputs $chain]
 
   set net [$input getNet]
   set previous ""
   set chain_lockups 0
-  set ring_end [tcl::mathop::+ 0 {*}[lmap unit [concat $west $ring] { llength [lindex $unit 3] }]]
+  set ring_end [member_count [concat $first $ring]]
   set position 0
   foreach flop $order {
     if {$position == $ring_end && [llength $ring] > 0 && $previous ne ""} {
