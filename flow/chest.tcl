@@ -85,18 +85,23 @@ set match_buffer BUFx4_ASAP7_75t_L
 # hold the specification's 20 ps of setup at SS above the sign-off figure,
 # which lies a few ps over the flow's own.
 set cts_setup_margin 30                 ;# ps
-set cts_hold_margin 10                  ;# ps
+# Hold is repaired where sign-off times it. On estimated wires, the tree and
+# global-route stages mend only the ends that miss, without the padding that
+# a margin of 0 or more adds to ends that meet narrowly. At the top, 10 ps
+# there and 5 ps on global routes had put hold cells on 4,850 scan steps that
+# met hold on the routed wires without them (R18).
+set cts_hold_margin -1                  ;# ps
 
 # ROUTE
 set route_setup_margin 25               ;# ps
-set route_hold_margin 5                 ;# ps
+set route_hold_margin -1                ;# ps
 
 # ECO
 # A round runs while setup or hold slack is under these margins in any
 # sign-off mode, and hold repair then aims further on.
 set eco_setup_margin 20                 ;# ps
 set eco_hold_margin 2                   ;# ps
-set eco_hold_target 10                  ;# ps
+set eco_hold_target 6                   ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_rounds 3
 
