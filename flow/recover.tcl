@@ -83,6 +83,19 @@ foreach step $recover_steps {
         incr undone [give_back [get_full_name [get_cells -of_objects [get_property $point pin]]]]
       }
     }
+    # A swap off the path still moves it through the pin load that it puts
+    # on a net of the path, so the loads of those nets go back next.
+    if {$undone == 0} {
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set net [get_nets -quiet -of_objects [get_property $point pin]]
+          if {$net eq ""} continue
+          foreach pin [get_pins -quiet -of_objects $net] {
+            incr undone [give_back [get_full_name [get_cells -of_objects $pin]]]
+          }
+        }
+      }
+    }
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     foreach line [split $text \n] {
       if {[regexp {^(\S+)/\S+\s} $line -> name]} { incr undone [give_back $name] }
