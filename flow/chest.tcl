@@ -74,6 +74,11 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set cts_max_skew 30                     ;# ps
 # Trunk wires longer than this gave 105 ps of slew on global routes.
 set cts_buffer_distance 50              ;# um
+# Slew limit on register clock pins for the tree builder, which aims at four
+# fifths of it on estimated wires. Routing raised the estimate by a quarter
+# (46.1 ps to 57.7 ps on a gate's 48 flops in R17), so 48 ps here keeps the
+# routed leaves near 48 ps at SS (R18).
+set cts_sink_slew 48                    ;# ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # The ring's registers take scan_clk_top in the test modes, as the core's
@@ -81,6 +86,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 # to the core tree's mean arrival.
 set matched_trees {ring_clk clk}        ;# delayed clock, clock it meets
 set match_buffer BUFx4_ASAP7_75t_L
+# Routed, the core tree came out 13 ps under its estimate and the ring's
+# chain 5 ps over it, which left the ring 39 ps late at SS and set the least
+# shift-edge separation (R18).
+set match_lead 30                       ;# ps
 # Repairs give slack beyond their margin to area and power, so the margins
 # hold the specification's 20 ps of setup at SS above the sign-off figure,
 # which lies a few ps over the flow's own.

@@ -158,8 +158,10 @@ foreach port [scan_clock_ports] {
 # CLOCK TREE
 # Gates in the clock network are not copied, so each clock mux stays the
 # single root of its scan tree.
+# The hooks can add the builder's own options, as for the slew at the leaves.
+if {![info exists cts_tool_options]} { set cts_tool_options {} }
 clock_tree_synthesis -max_skew $cts_max_skew -buf_list $clock_buffers -no_gate_clones \
-  -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance {*}$cts_tool_options
 
 # A gate whose few registers the tree builder left on its own output gets a
 # buffer, so that no clock pin hangs on an unbuilt tree.
@@ -182,7 +184,9 @@ puts "clock gates given a leaf buffer: $mended"
 # MATCHED TREES
 # A clock whose registers meet another clock's registers in some mode gets
 # buffers at the root of its tree, behind its last gate or mux, until its
-# mean arrival at the slow corner reaches the other's.
+# mean arrival at the slow corner comes within match_lead of the other's.
+# The lead is what routing takes off the wire-bound tree against the
+# cell-bound chain.
 proc tree_root {clock} {
   set pin [lindex [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] 0]
   set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
@@ -202,7 +206,7 @@ foreach {late early} [expr {[info exists matched_trees] ? $matched_trees : {}}] 
   set driver [lindex [lmap iterm [$root getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
   set location [lmap value [[$driver getInst] getLocation] { expr {double($value) / $dbu} }]
   set added 0
-  while {[mean_clock_arrival $late slow] < [mean_clock_arrival $early slow] && $added < 60} {
+  while {[mean_clock_arrival $late slow] < [mean_clock_arrival $early slow] - $match_lead && $added < 60} {
     insert_buffer -buffer_cell $match_buffer -net [$root getName] -location $location \
       -buffer_name ${late}_match -net_name ${late}_match
     estimate_parasitics -placement

@@ -42,6 +42,11 @@ set sync_first_stages {}
 set cts_max_skew 30                     ;# ps
 # Trunk wires longer than this gave 105 ps of slew on global routes.
 set cts_buffer_distance 50              ;# um
+# Slew limit on register clock pins for the tree builder, which aims at four
+# fifths of it on estimated wires. Routing raised the estimate by a quarter
+# (46.1 ps to 57.7 ps on a gate's 48 flops in R17), so 48 ps here keeps the
+# routed leaves near 48 ps at SS (R18).
+set cts_sink_slew 48                    ;# ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # Repairs give slack beyond their margin to area and power, so the margins
