@@ -228,8 +228,8 @@ for {set band 0} {$band < $bands} {incr band} {
 
 # CHAINS
 # The walk is cut into chains of equal count. The ring's flops go to the
-# middle of the chains that pass nearest to them, half a chain each at most,
-# so that no scan port meets them (see below).
+# chains that pass nearest to them, half a chain each at most, and never
+# start or end one, so that no scan port meets them (see below).
 proc cut {walk sizes} {
   set pieces {}
   set start 0
@@ -272,6 +272,42 @@ if {[llength $ring_units]} {
     incr given $share
   }
 }
+# ENDS
+# Both ends of a chain stay near the scan ports on the south edge, since a
+# far end puts a long wire on a port's budget. A chain's gates are sorted by
+# the height of their centres, and the chain climbs through every other one
+# and comes down through the rest, so it starts in the lowest and ends in
+# the next. A chain of one gate is split into its west and east halves.
+proc chain_order {piece} {
+  global core_bottom
+  set parts {}
+  foreach unit $piece { dict lappend parts [lindex $unit 4] $unit }
+  set parts [dict values $parts]
+  if {[llength $parts] == 1} {
+    set sorted [lsort -real -index 0 [lindex $parts 0]]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  set parts [lsort -real -index 1 [lmap part $parts { list {*}[centre $part] $part }]]
+  set climb {}
+  set descent {}
+  set index 0
+  foreach entry $parts {
+    if {$index % 2} { set descent [linsert $descent 0 [lindex $entry 2]] } else { lappend climb [lindex $entry 2] }
+    incr index
+  }
+  set order {}
+  foreach part $climb {
+    set walk [nearest_walk $part [list [lindex [centre $part] 0] $core_bottom]]
+    lappend order {*}$walk
+  }
+  foreach part $descent {
+    lappend order {*}[lreverse [nearest_walk $part [list [lindex [centre $part] 0] $core_bottom]]]
+  }
+  return $order
+}
+set core_bottom [expr {double([$core_box yMin]) / $dbu}]
+
 set core_sizes [lmap size $chain_sizes share $ring_shares { expr {$size - $share} }]
 set pieces [cut $walk $core_sizes]
 set ring_walk [nearest_walk $ring_units [lindex $ring_units 0]]
@@ -286,19 +322,20 @@ foreach piece $pieces share $ring_shares {
     incr ring_taken [llength [lindex $unit 3]]
     incr ring_start
   }
-  set half [expr {[llength $piece] / 2}]
-  lappend chains [list [lrange $piece 0 [expr {$half - 1}]] $ring [lrange $piece $half end]]
+  # The ring's flops follow the first core flop, near the ports.
+  set order [chain_order $piece]
+  lappend chains [list [lrange $order 0 0] $ring [lrange $order 1 end]]
 }
 if {$ring_start < [llength $ring_walk]} { error "scan stitch: [expr {[llength $ring_walk] - $ring_start}] ring flops left over" }
 
 # WIRING
 # SDFH has only QN, so every stage inverts, and scan_chains.txt keeps the
 # count.
-# The ring's flops lie between the two halves of a chain's core flops, so
-# that no scan port meets them. A scan input budgeted against the core clock
-# in func mode would run into the bound of the crossing to the ring, where
-# the hold buffers of shift mode leave no room, and a scan output would make
-# a crossing of its own. Where a chain passes from ring flops back to core
+# The ring's flops never start or end a chain, so that no scan port meets
+# them. A scan input budgeted against the core clock in func mode would run
+# into the bound of the crossing to the ring, where the hold buffers of
+# shift mode leave no room, and a scan output would make a crossing of its
+# own. Where a chain passes from ring flops back to core
 # flops, a latch on the ring clock holds the data for half a cycle, because
 # the two trees are built apart and meet only in shift.
 proc link {from_net flop} {
