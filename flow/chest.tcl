@@ -88,8 +88,12 @@ set matched_trees {ring_clk clk}        ;# delayed clock, clock it meets
 set match_buffer BUFx4_ASAP7_75t_L
 # Routed, the core tree came out 13 ps under its estimate and the ring's
 # chain 5 ps over it, which left the ring 39 ps late at SS and set the least
-# shift-edge separation (R18).
-set match_lead 30                       ;# ps
+# shift-edge separation (R18). A lead of 30 ps still left the ring's flops
+# the top's latest, 1,748.5 ps ahead of partition 0 (R19), and 50 ps gave
+# 1,773.6 ps.
+set match_lead 50                       ;# ps
+set partition_clock_pin clk
+set match_step 10                       ;# ps, about half a match buffer
 # Repairs give slack beyond their margin to area and power, so the margins
 # hold the specification's 20 ps of setup at SS above the sign-off figure,
 # which lies a few ps over the flow's own.
@@ -107,8 +111,11 @@ set route_hold_margin -1                ;# ps
 
 # ECO
 # A round runs while setup or hold slack is under these margins in any
-# sign-off mode, and hold repair then aims further on.
-set eco_setup_margin 20                 ;# ps
+# sign-off mode, and hold repair then aims further on. Sign-off reads the
+# top's port paths up to 6.3 ps under the flow (R16), and detailed routing
+# can leave the top well under its route margin (16.5 ps in R19), so the
+# top's ECO repairs setup to 27 ps.
+set eco_setup_margin 27                 ;# ps
 set eco_hold_margin 2                   ;# ps
 set eco_hold_target 6                   ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L

@@ -181,6 +181,40 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates given a leaf buffer: $mended"
 
+# TREE SLEW
+# The builder holds the register pins to its aim, but not the pins of the
+# tree itself. A buffer of the tree whose net gives any pin a slower edge
+# than nine tenths of the leaves' limit takes the next size, until none
+# does or it is the largest. A gate's branch in the partition, six leaves
+# 50 um apart on one BUFx6f, had 51.6 ps estimated and 53.0 ps routed at SS
+# (R18), so these nets route close to their estimate.
+set tree_slew_aim [expr {0.9 * $cts_sink_slew}]
+estimate_parasitics -placement
+set resized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $clock_buffers] - 1 || [$inst isDoNotTouch]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst > $tree_slew_aim} {
+      replace_cell [get_cells [$inst getName]] [lindex $clock_buffers [expr {$index + 1}]]
+      incr changed
+    }
+  }
+  if {!$changed} break
+  incr resized $changed
+  estimate_parasitics -placement
+}
+puts "tree buffers given a larger size: $resized"
+
 # MATCHED TREES
 # A clock whose registers meet another clock's registers in some mode gets
 # buffers at the root of its tree, behind its last gate or mux, until its
@@ -214,6 +248,54 @@ foreach {late early} [expr {[info exists matched_trees] ? $matched_trees : {}}] 
   }
   puts [format "tree of %s: %d buffers at its root, mean arrival %.1f ps against %.1f ps of %s" $late $added \
           [mean_clock_arrival $late slow] [mean_clock_arrival $early slow] $early]
+}
+
+# MATCHED PARTITIONS
+# The tree builder balances a partition's clock pin against the latest
+# register behind it, which the partition's model gives as its largest
+# insertion delay, so the partitions' registers came out 22 ps ahead of the
+# top's on average (R19). That skew sits on every path between the levels,
+# and port budgets count from the top's mean arrival alone. Each partition's
+# clock pin gets buffers until the pin's mean arrival plus the middle of the
+# model's least and largest insertion delays (at the least input slew) comes
+# within match_step of the top registers' mean arrival at the slow corner.
+proc model_insertion {block corner} {
+  set channel [open build/$block/${block}_$corner.lib]
+  set text [read $channel]
+  close $channel
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[0-9.\]+)," \
+            $text -> value($kind)]} {
+      error "no ${kind}_clock_tree_path in the $corner model of $block"
+    }
+  }
+  expr {($value(min) + $value(max)) / 2}
+}
+
+proc pin_arrival {pin clock scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $blocks} continue
+  set pin [$inst getName]/$partition_clock_pin
+  set insertion [model_insertion $master slow]
+  set iterm [$inst findITerm $partition_clock_pin]
+  set location [center_of [$iterm getBBox]]
+  set added 0
+  while {[pin_arrival $pin clk slow] + $insertion < [mean_clock_arrival clk slow] - $match_step && $added < 10} {
+    insert_buffer -buffer_cell $match_buffer -net [[$iterm getNet] getName] -location $location \
+      -buffer_name [$inst getName]_match -net_name [$inst getName]_match
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "partition %s: %d buffers at its clock pin, registers at %.1f ps against %.1f ps of the top" \
+          [$inst getName] $added [expr {[pin_arrival $pin clk slow] + $insertion}] [mean_clock_arrival clk slow]]
 }
 
 write_stage cts_tree
