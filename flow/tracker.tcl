@@ -78,4 +78,8 @@ set eco_rounds 3
 # passes from the largest step down, and setup is kept above the margin in
 # every mode.
 set recover_steps {60 35}               ;# ps
-set recover_setup_margin 25             ;# ps
+# Sign-off read the partition's setup 6.4 ps above the flow's figure in
+# R17, so 22 ps here still leaves the specification's 20 ps, and the extra
+# swaps take back the leakage of the 91 SLVT cells more than R17 that the
+# first layout with the new scan order and hold margins kept (R19).
+set recover_setup_margin 22             ;# ps
