@@ -126,6 +126,10 @@ set eco_rounds 3
 # passes from the largest step down, and setup is kept above the margin in
 # every mode.
 set recover_steps {60 35}               ;# ps
+# A last pass takes SLVT cells with 31 ps through them up one threshold.
+# The ECO's setup repair to 27 ps left the top's leakage 0.14 uW over R17's
+# with 226 SLVT cells against 198 (R19).
+set recover_slvt_steps {31}             ;# ps
 # Sign-off read the top's worst path, from the llr_ready port, 6.3 ps under
 # the flow's figure (R16), so the top keeps more.
 set recover_setup_margin 30             ;# ps

@@ -62,11 +62,19 @@ proc give_back {name} {
   return 1
 }
 
-foreach step $recover_steps {
+# SLVT cells leak far more than the others, so they may get a last pass
+# closer to the margin.
+set passes [lmap step $recover_steps { list $step {L SL} }]
+if {[info exists recover_slvt_steps]} {
+  foreach step $recover_slvt_steps { lappend passes [list $step {SL}] }
+}
+foreach pass $passes {
+  lassign $pass step thresholds
   set count 0
   foreach inst [recovery_candidates] {
     set name [$inst getName]
-    if {[dict exists $kept $name] || [cell_slack $inst] < $step} continue
+    regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> threshold
+    if {$threshold ni $thresholds || [dict exists $kept $name] || [cell_slack $inst] < $step} continue
     set old [[$inst getMaster] getName]
     replace_cell [get_cells $name] [next_threshold $old]
     if {![dict exists $recovered $name]} { dict set recovered $name $old }
@@ -103,8 +111,8 @@ foreach step $recover_steps {
     incr given_back $undone
     if {$undone == 0} break
   }
-  puts [format "recover: step %.0f ps, %d swaps, %d given back, setup %.2f ps, hold %.2f ps" \
-          $step $count $given_back [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "recover: step %.0f ps (%s), %d swaps, %d given back, setup %.2f ps, hold %.2f ps" \
+          $step [join $thresholds /] $count $given_back [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 if {[sta::worst_slack -max] < $setup_floor} {
   error [format "recover: setup %.2f ps is under %.2f ps" [sta::worst_slack -max] $setup_floor]
