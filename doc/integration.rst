@@ -264,12 +264,20 @@ The block has 67 chains of 353 to 356 flops (R17). ``scan_in`` and
      - 32 to 66
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
-       5 in all (R03)
+       3 in all (R20)
+
+Chains are stitched one clock gate at a time, so a chain passes between
+the flops of two gates only a few times (158 such steps at the top, R19),
+and both ends of each chain lie near the scan pins. The order of flops in
+a chain therefore follows the gates and not the layout's rows, and it
+changes with every layout. ``build/<level>/scan_chains.txt`` gives each
+chain's length, inversions, lockup latches and end flops.
 
 The ring's flops take ``scan_clk_top`` in the test modes over a tree of
-their own. They lie between two halves of core flops in their chains, so no
-scan port meets them, and the lockup latch on the ring's clock holds the
-data for half a cycle where the chain returns to the core's flops.
+their own. They follow the first core flop of the three chains that pass
+nearest to them, so no scan port meets them, and the lockup latch on the
+ring's clock holds the data for half a cycle where the chain returns to
+the core's flops.
 
 The scan flops have only an inverting output, so a chain inverts its data
 once per flop, and the pattern generator must take each chain's parity from

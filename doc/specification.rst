@@ -501,6 +501,35 @@ spread, and up to ``0.18 (s - 20)`` to the flops' clock-to-output. That is
 ``0.43 (s - 20)`` in all, 17 ps at 60 ps, a little over half of the 30 ps
 skew limit, where 82 ps would take 27 ps.
 
+The tree is built tighter than the limit. The builder aims the flops'
+clock pins at four fifths of 48 ps on estimated wires, because routing
+raised the slowest edge at the flops by a quarter over its estimate (46.1
+to 57.7 ps, R18). The builder does not hold the pins inside the tree, so
+every buffer of the tree takes the next size until no pin of its net is
+slower than 43 ps on estimated wires, which these nets keep within a few
+picoseconds when routed (51.6 against 53.0 ps, R18).
+
+In the test modes the ring's flops and the top's core flops take the same
+scan clock and meet on the crossing paths, so the ring's tree is delayed
+at its root by a chain of buffers. It is brought to 50 ps short of the
+core tree's mean arrival on estimated wires, since routing shortens the
+wire-bound core tree more than the cell-bound chain, and the ring's
+flops are the top's latest in shift. Matched on estimates
+alone, the ring ended up 39 ps late at SS and set the least shift-edge
+separation (R18).
+
+The top's tree drives each partition's clock pin early by the partition's
+own insertion delay. The tree builder balances the pin against the latest
+register behind it, which the partition's model gives as its largest
+insertion delay, and that left the partitions' registers 22 ps ahead of
+the top's on average (R19). Each partition's clock pin therefore gets
+buffers until the pin's arrival plus the middle of the model's least and
+largest insertion delays comes within 10 ps of the mean arrival at the
+top's registers. Paths between the levels then see no skew of the tree's
+making, and port budgets, which count from the top's registers, hold for
+the partitions' registers too. The buffers follow the clock selects, so
+the partitions' scan clocks move with them.
+
 Resets
 ------
 
@@ -553,6 +582,17 @@ lie within 5% of each other over the whole block. The partition's scan
 ports are declared in its RTL (outputs tied low until stitching), and the
 top's ``scan_in`` and ``scan_out`` buses carry the partitions' chains and
 its own. No chain ends on a synchronizer's first stage.
+
+Chains are stitched gate by gate. A step from one clock gate's flops to
+another's is timed over two branches of the tree that part near its root,
+and the 5% derates on those branches ate most of the step's hold margin,
+so in R17 hold repair put a delay cell on nearly every such step (5,642 at
+the top, R18). The flops are walked one gate at a time, gates in vertical
+bands across the die, and the walk is cut into chains of equal length.
+Each chain climbs through every other gate of its share and comes back
+through the rest, so that both of its ends lie near the scan ports on the
+south edge. The ring's flops follow the first core flop of the chains that
+pass nearest to them, so that no scan port meets them.
 
 Each SRAM wrapper holds its macro's chip enable low while ``scan_en`` is
 high. The enables follow functional flops, so without this any of the
@@ -640,6 +680,13 @@ Budgets
   partition's clock edge (Scan enable timing).
 - Uncertainty 30 ps for setup and 8 ps for hold on every clock, 5% OCV,
   SS and FF, every mode. SLVT at most 32% of cells over all levels.
+- Hold is repaired to what sign-off needs, with no margin of the flow's
+  own stacked on the 8 ps. Before detailed routing, repair mends only the
+  ends that miss on estimated wires. The ECO stage then brings every end
+  that is under 2 ps on extracted wires to 6 ps. Margins of 10 ps at the
+  tree and 5 ps on global routes, with the padding of ends that met them
+  narrowly, had put hold cells on 5,223 ends at the top that met hold
+  without them once routed (R18).
 - In shift, adjacent edges (top to P0 up to P3, and P3 to the next top
   edge) must stay at least 1.6 ns apart at the flops, measured with 5% OCV.
   Of the 2 ns spacing, 0.4 ns may be closed, which leaves about 0.3 ns for
