@@ -324,3 +324,77 @@ and found these two cases.
        that each gated register holds while its valid is low are the
        proposed fix.
      - ``tb/README.rst``, functional runs
+
+Fourth table: the clock and scan changes of release 1.3
+-------------------------------------------------------
+
+The scan order by clock gate, the hold repair without padding, the tree's
+slew aims, the ring's lead and the partitions' matched clock pins went to
+one reader with only the requirements and the changed plan (and the two
+scripts that the plan describes), while the release run (R20) was built.
+The reader worked chain ends and lengths, the lockup latch after a chain's
+first flop, hold and setup between the staggered scan clocks with the
+partitions' clock pins moved, the shift-edge separation with the wrap from
+P3 to the top, the ``scan_en`` window against the moved partition clocks,
+port budgets and hold without padding, which held, and found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The partition match reads the first value of the model's clock tree
+       path tables. A model that gives the path as a scalar, or none,
+       stops the tree stage with an error, and one written with ideal
+       clocks (both paths 0) lets the loop add its cap of ten buffers to
+       each partition with only a printed line.
+     - minor
+     - None in release 1.3. Our partition model gives both paths as
+       tables (R20). Ending the stage on a zero path or at the cap is the
+       proposed fix.
+     - tree stage log, flat timing
+   * - C2
+     - The ring's match buffers go on the net that the walk from the ring's
+       first listed register reaches through buffers. If that register sat
+       behind a clock gate, only that gate's flops would be delayed, by up
+       to 60 buffers, and the separation from P0 would fail.
+     - minor
+     - None in release 1.3: its buffers sit right after the ring's clock
+       select (R20). Finding the root at the select by name, and ending
+       the stage at the cap, is the proposed fix.
+     - own check ``shift-separation``
+   * - C3
+     - The partition match uses no lead for routing, although routing
+       shortens only the top's part of a partition's clock path, so the
+       partitions may land up to about 20 ps late after routing, and the
+       loop adds nothing to a partition that starts late.
+     - minor
+     - None in release 1.3. The flat check times every path between the
+       levels on routed wires at SS and FF (R20).
+     - own check ``flat-timing``
+   * - C4
+     - Chains are cut from the band walk at equal counts, so a chain cut
+       from the middle of a band has its lowest gates, and both ends, up
+       to about 150 um above the south edge, against the plan's claim.
+     - minor
+     - The plan now says so. The scan ports' paths from such ends are timed
+       by sign-off and by the flat check, and pass (R20).
+     - sign-off ``slack``, own check ``flat-timing``
+   * - C5
+     - The tree's buffers are sized in at most four passes, with no check
+       of what is left over the aim, and the match buffers come after it.
+     - minor
+     - None in release 1.3. The own clock-slew check measures every pin of
+       every tree on the routed layout.
+     - own check ``clock-slew``
+   * - C6
+     - The plan put the latest arrival of ``scan_en`` 1.57 ns after the edge
+       of ``scan_clk_part3``, where its own figures give 1.45 ns.
+     - minor
+     - Corrected, with the figures of R20.
+     - specification, Scan enable timing

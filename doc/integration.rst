@@ -268,7 +268,7 @@ The block has 67 chains of 353 to 356 flops (R17). ``scan_in`` and
 
 Chains are stitched one clock gate at a time, so a chain passes between
 the flops of two gates only a few times (158 such steps at the top, R19),
-and both ends of each chain lie near the scan pins. The order of flops in
+and both ends of each chain lie in its lowest gates. The order of flops in
 a chain therefore follows the gates and not the layout's rows, and it
 changes with every layout. ``build/<level>/scan_chains.txt`` gives each
 chain's length, inversions, lockup latches and end flops.

@@ -590,8 +590,10 @@ so in R17 hold repair put a delay cell on nearly every such step (5,642 at
 the top, R18). The flops are walked one gate at a time, gates in vertical
 bands across the die, and the walk is cut into chains of equal length.
 Each chain climbs through every other gate of its share and comes back
-through the rest, so that both of its ends lie near the scan ports on the
-south edge. The ring's flops follow the first core flop of the chains that
+through the rest, so that both of its ends lie in its lowest gates. Chains
+that hold the bottom of a band end near the scan ports on the south edge;
+a chain cut from the middle of a band ends up to about 150 um above it,
+and sign-off and the flat check time those port paths. The ring's flops follow the first core flop of the chains that
 pass nearest to them, so that no scan port meets them.
 
 Each SRAM wrapper holds its macro's chip enable low while ``scan_en`` is
