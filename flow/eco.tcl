@@ -36,6 +36,26 @@ proc state {} {
   list [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]
 }
 
+# Input ports whose net reaches more than one cell, or a cell that is no
+# buffer or inverter. A repair before routing can split a port's net and
+# leave logic on it: in R20 the partition's scan_en reached its root gate's
+# test enable beside its buffer, which sign-off's electrical check refused.
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1} {
+      set master [[[lindex $loads 0] getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    }
+    lappend found $bterm
+  }
+  return $found
+}
+
 # STARTING POINT
 stage_reports eco_start
 
@@ -47,7 +67,8 @@ set added_total 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [state] setup hold limits
   puts [format "eco: round %d, setup %.2f ps, hold %.2f ps, %d limit violations" $round $setup $hold $limits]
-  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0} break
+  set unbuffered [unbuffered_inputs]
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0 && ![llength $unbuffered]} break
 
   # OPEN THE LAYOUT
   remove_fillers
@@ -58,15 +79,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
 
   # REPAIR
-  repair_design
-  # Only ends under the margin are repaired, and these are aimed at the
-  # target, so that the extracted wires of the new cells leave them met.
-  repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -hold_beyond [expr {$eco_hold_target - $eco_hold_margin}]
+  # A round that only buffers a port leaves timing alone, since a repair at
+  # a margin of 0 or more also pads ends that meet hold narrowly.
+  set timing_due [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0}]
+  if {$timing_due} {
+    repair_design
+    # Only ends under the margin are repaired, and these are aimed at the
+    # target, so that the extracted wires of the new cells leave them met.
+    repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+      -hold_beyond [expr {$eco_hold_target - $eco_hold_margin}]
+  }
+
+  # Each such port gets a buffer of its own in front of all its loads.
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach bterm $unbuffered {
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $eco_port_buffer -net [[$bterm getNet] getName] -location $location \
+      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port
+    puts "eco: round $round, buffer at port [$bterm getName]"
+  }
 
   # repair_timing can leave a few hold ends, which get a buffer each at the
   # pin.
-  foreach pin [hold_ends 0] {
+  foreach pin [expr {$timing_due ? [hold_ends 0] : {}}] {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
       -buffer_name eco_hold -net_name eco_hold
   }
@@ -121,6 +157,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   fill_rows
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
+if {[llength [unbuffered_inputs]]} {
+  error "eco: ports still meet logic: [lmap bterm [unbuffered_inputs] { $bterm getName }]"
+}
+
 # POWER RECOVERY
 source flow/recover.tcl
 
