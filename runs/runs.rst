@@ -184,3 +184,23 @@ Runs
      - 0
      - 3,002 / 7,439
      - ``r17_release_1_2.rst``
+   * - R18
+     - both
+     - census of the R17 layouts, no new layout
+     - as R17
+     - 0
+     - as R17
+     - 0
+     - 0
+     - 3,002 / 7,439
+     - ``r18_hold_census.rst``
+   * - R19
+     - both
+     - routed candidates in scratch builds, flow figures, sign-off's power, slack and drop checks and the own timing checks on some
+     - +27.7 (tracker, sign-off, e), +26.9 (chest, sign-off, g), +22.0 (flat, g)
+     - 0
+     - +3.3 (tracker, sign-off, e), +2.7 (chest, sign-off, g), +4.3 (flat, g)
+     - 0
+     - 0
+     - 2,951 / 7,092 (e, h)
+     - ``r19_hold_candidates.rst``
