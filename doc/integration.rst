@@ -6,8 +6,8 @@ carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
 in a 2x2 array, with the top's own logic in strips round them: the skew
 buffers on the west side, the LLR merge on the east side, the estimate
 router on the north side and the ring, clocking and test logic on the south
-side. The die is 316.3 x 197.6 um (62,520 um2) and holds 127,258
-standard cells (R17) and twelve memories, four 256x128 in the west
+side. The die is 316.3 x 197.6 um (62,520 um2) and holds 117,622
+standard cells (R20) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
 We give here what a chip team needs to place the block, feed it and test
@@ -99,14 +99,14 @@ derate on cells and wires (10% on the memories).
      - result
      - run
    * - top, its partitions by their views
-     - setup +28.8 ps (func SS), hold +5.2 ps (shift FF)
-     - R17
+     - setup +25.0 ps (func SS), hold +2.3 ps (shift FF)
+     - R20
    * - partition
-     - setup +31.5 ps (func SS), hold +8.7 ps (FF)
-     - R17
+     - setup +27.7 ps (func SS), hold +3.3 ps (FF)
+     - R20
    * - flat across the hierarchy
-     - setup +25.1 ps (func SS), hold +4.2 ps (func FF)
-     - R17
+     - setup +22.0 ps (func SS), hold +3.6 ps (shift FF)
+     - R20
 
 Clocks and modes
 ----------------
@@ -142,8 +142,8 @@ Clocks and modes
 
 All clocks have a 50% duty cycle. The scan clocks share one period, and
 each partition's edge must follow the previous clock's by 2 ns, with the
-top's edge 2 ns after partition 3's. Adjacent edges are at least 1.706 ns
-apart at the flops (top to P0 at SS, R17), against the required 1.6 ns.
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.794 ns
+apart at the flops (P0 to P1 at SS, R20), against the required 1.6 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -246,7 +246,7 @@ Rates and back-pressure
 Scan
 ----
 
-The block has 67 chains of 353 to 356 flops (R17). ``scan_in`` and
+The block has 67 chains of 353 to 356 flops (R20). ``scan_in`` and
 ``scan_out`` are 67 bits wide, with their pins on the south edge.
 
 .. list-table::
@@ -294,8 +294,8 @@ late in the scan period: after the edges of all four partitions and before
 the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value must reach the block's pin 8.2 to
 8.9 ns after that edge, counted from the clock's mean arrival at the top's
-registers (0.55 ns at SS, 0.32 ns at FF in R17). At the pins that is
-about 0.52 to 1.57 ns after the edge of ``scan_clk_part3``. The
+registers (0.52 ns at SS, 0.30 ns at FF in R20). At the pins that is
+about 0.50 to 1.42 ns after the edge of ``scan_clk_part3``. The
 top takes the change at its next ``scan_clk_top`` edge and each partition at
 its edge of the next period, so every level captures in the same period, in
 the order of a shift period. The clocks need not be stopped. The first
@@ -311,7 +311,7 @@ kit's clock gates and leaves every flop behind a gate untimed. A chip's STA
 of shift must do the same. Each level builds a buffer tree for it from its
 pin, which repair then sizes.
 
-.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R17, SS and FF)
+.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R20, SS and FF)
    :header-rows: 1
 
    * - pin
@@ -324,25 +324,25 @@ pin, which repair then sizes.
      - 8.9 ns
    * - partition 0, ``scan_en``
      - its clock edge at its pin
-     - 6.47 ns
-     - 7.50 ns
+     - 6.42 ns
+     - 7.39 ns
    * - partition 1, ``scan_en``
      - its clock edge at its pin
-     - 4.52 ns
-     - 5.56 ns
+     - 4.46 ns
+     - 5.46 ns
    * - partition 2, ``scan_en``
      - its clock edge at its pin
-     - 2.50 ns
-     - 3.56 ns
+     - 2.46 ns
+     - 3.48 ns
    * - partition 3, ``scan_en``
      - its clock edge at its pin
-     - 0.52 ns
-     - 1.57 ns
+     - 0.49 ns
+     - 1.51 ns
 
 A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
-it, and the top meets that. The window leaves 309 ps of setup at the
-top's clock gates (the test enable of a skew SRAM's gate) and 435 ps of
-hold at the partitions (worst of SS and FF).
+it, and the top meets that. The window leaves 376 ps of setup at the
+top's SRAM gates and 404 ps of hold at the partitions (worst of SS and
+FF, R20).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -402,23 +402,23 @@ memories' typical views and are estimates.
    * - top grid
      - 1.8%
      - workload
-     - VDD 1.51%, VSS 1.68%
-     - R17
+     - VDD 1.26%, VSS 1.47%
+     - R20
    * - partition grid
      - 0.6%
      - workload
-     - VDD 0.12%, VSS 0.12%
-     - R17
+     - VDD 0.14%, VSS 0.15%
+     - R20
    * - bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 2.25% (top VSS)
-     - R17
+     - 1.96% (top VSS)
+     - R20
    * - each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 1.66% (top window)
-     - R17
+     - 1.42% (top window)
+     - R20
 
 .. list-table:: Power
    :header-rows: 1
@@ -428,29 +428,29 @@ memories' typical views and are estimates.
      - corner
      - run
    * - idle (clock running, no samples or estimates), standard cells
-     - 1.96 mW
+     - 1.97 mW
      - SS
-     - R17
+     - R20
    * - full load, standard cells
-     - 42.70 mW
+     - 42.66 mW
      - SS
-     - R17
+     - R20
    * - workload, standard cells (sign-off)
-     - 48.40 mW, of which 7.87 mW for each partition
+     - 48.38 mW, of which 7.87 mW for each partition
      - TT
-     - R17
+     - R20
    * - workload, whole block with memories (estimate)
-     - 81.85 mW, of which 12.20 mW for each partition
+     - 81.83 mW, of which 12.19 mW for each partition
      - TT
-     - R17
+     - R20
    * - shift window of ``scan_clk_top``
-     - 34.36 mW over 2.0 ns
+     - 33.55 mW over 2.0 ns
      - SS
-     - R17
+     - R20
    * - shift window of ``scan_clk_part0`` to ``scan_clk_part3``
-     - 16.15, 21.49, 16.25 and 16.19 mW over 2.0 ns
+     - 16.34, 21.67, 16.45 and 16.39 mW over 2.0 ns
      - SS
-     - R17
+     - R20
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -528,12 +528,12 @@ in capture) is compared with the top's own STA of the same mode and corner
 parasitics). They must agree within 5 ps or 1% of the slack, whichever is
 larger. The view's tables are interpolated in slew and load, and the
 wrapper sees each port's load through the view's pin capacitance, which
-moved a slack by up to 2.6 ps here. The 1% covers the setup slacks of about
+moved a slack by up to 2.0 ps here. The 1% covers the setup slacks of about
 6 ns. A port that is missing from a run, or has a slack in one run and none
 in the other, fails the check, as do a scan clock that is not a clock pin
 and a missing scan arc.
 
-.. list-table:: Read-back of the R17 layouts through the top's test-mode views
+.. list-table:: Read-back of the R20 layouts through the top's test-mode views
    :header-rows: 1
 
    * - mode
@@ -542,14 +542,14 @@ and a missing scan arc.
      - FF
      - verdict
    * - shift, 134 ports
-     - 2.53 ps (``scan_in[48]`` hold)
-     - 2.64 ps (``scan_in[48]`` hold)
-     - 2.21 ps (``scan_in[48]`` hold)
+     - 2.02 ps (``scan_in[18]`` hold)
+     - 1.57 ps (``scan_in[18]`` hold)
+     - 1.36 ps (``scan_in[18]`` hold)
      - pass
    * - capture, 135 ports
-     - 2.53 ps (``scan_in[48]`` hold)
-     - 2.64 ps (``scan_in[48]`` hold)
-     - 2.21 ps (``scan_in[48]`` hold)
+     - 2.02 ps (``scan_in[18]`` hold)
+     - 1.57 ps (``scan_in[18]`` hold)
+     - 1.36 ps (``scan_in[18]`` hold)
      - pass
 
 The figures are the largest difference between the wrapper and the top's
@@ -614,11 +614,12 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at sign-off (R17). The known weaknesses are these:
+Nothing is open at sign-off (R20). The known weaknesses are these:
 
-- Hold margins are thin, +5.2 ps at the partitions' scan inputs in shift,
-  +8.7 ps inside the partition and +4.2 ps flat at func FF, on top of the
-  8 ps hold uncertainty.
+- Hold margins are thin, +2.3 ps at the partitions' scan inputs in shift,
+  +3.3 ps inside the partition and +3.6 ps flat in shift at FF, on top of
+  the 8 ps hold uncertainty. The layout stages repair hold to what
+  sign-off needs, with no padding of their own.
 - Each memory is clocked through a clock gate on its chip enable, so a
   memory that replaces one of the models must not need clock edges
   without an access. Between accesses its output holds the last word

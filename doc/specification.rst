@@ -295,7 +295,7 @@ in each skew buffer. One lane gives 72,000 cells in all, so two lanes stay
 nearest to the planned 118,000 instances as well as being the only build
 that carries 32 carriers.
 
-.. list-table:: Cells, planned and measured (R17)
+.. list-table:: Cells, planned and measured (R20)
    :header-rows: 1
 
    * - level
@@ -305,15 +305,15 @@ that carries 32 carriers.
    * - partition (each)
      - 26,000
      - 18,058
-     - 20,900
+     - 20,036
    * - top, own logic
      - 14,000
      - 30,064
-     - 43,658
+     - 37,478
    * - all levels
      - 118,000
      - 102,296
-     - 127,258
+     - 117,622
 
 The sign-off limit on each level's cells is twice its planned size.
 
@@ -343,7 +343,7 @@ macros at 54%. The figures of the current synthesis are:
    * - item
      - size
    * - die
-     - 316.3 x 197.6 um (1.60:1, 62,520 um2, R17)
+     - 316.3 x 197.6 um (1.60:1, 62,520 um2, R20)
    * - partition
      - 97.3 x 75.6 um
    * - west column
@@ -630,8 +630,8 @@ running, late in the scan period: after the edges of all four partitions
 and before the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value reaches the block's pin 8.2 to 8.9 ns
 after that edge, counted from its mean arrival at the top's registers
-(0.55 ns at SS and 0.32 ns at FF in run record R17, so about 0.52 to
-1.57 ns after the edge of ``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
+(0.52 ns at SS and 0.30 ns at FF in run record R20, so about 0.50 to
+1.42 ns after the edge of ``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
 top at the next ``scan_clk_top`` edge, and partitions 0 to 3 at their edges
 of the next period. A capture cycle is therefore the same period at every
 level, in the same staggered order as a shift cycle, and the memories are

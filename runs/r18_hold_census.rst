@@ -2,8 +2,8 @@ R18 Where the added cells of release 1.2 come from
 =================================================
 
 This record reads the R17 layouts (commit ``9ec2a2d``) before any change.
-The layout stages add 13,594 cells to the top's 30,064 and 5,511 to the
-partition's 15,391. Of these, 8,186 at the top and 1,270 in the partition
+The layout stages add 13,594 cells to the top's 30,064 and 2,842 to the
+partition's 18,058. Of these, 8,186 at the top and 1,270 in the partition
 are hold cells. We traced every hold cell to the pins that its chain
 serves and timed each of those ends on the sign-off extraction of R17 at
 FF, in func and shift mode, once with the chain and once without its

@@ -204,3 +204,13 @@ Runs
      - 0
      - 2,951 / 7,092 (e, h)
      - ``r19_hold_candidates.rst``
+   * - R20
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, release runs
+     - +27.7 (tracker), +25.0 (chest), +22.0 (flat)
+     - 0
+     - +3.3 (tracker), +2.3 (chest), +3.6 (flat)
+     - 0
+     - 0
+     - 2,951 / 7,099
+     - ``r20_release_1_3.rst``
