@@ -50,6 +50,12 @@ set tap_distance 25
 # One bump array at 50 um pitch, VDD and VSS alternating. M8 and M9 hold a
 # mesh of both rails, 30% of each layer for each rail.
 set m5_strap_pitch 5.4                  ;# um
+# The M5 straps start 1.3 um into the core, so that the 10 um channel between
+# the partition columns holds two straps of each rail clear of both halos. At
+# 0.3 um the VSS strap beside P0 lay 12 nm outside P0's halo and the grid left
+# it out along the channel, so the channel's VSS ran on one strap and the
+# top's worst drop sat at the channel's north mouth (R21).
+set m5_strap_offset 1.3                 ;# um
 set grid_top M9
 set bump_pitch 50.0
 set bump_size 16.0

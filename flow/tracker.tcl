@@ -22,6 +22,7 @@ set tap_distance 25
 # Row ends beside a macro halo are fed from one side only, so the M5 straps
 # stand at half the top's pitch to meet the partition's drop.
 set m5_strap_pitch 2.7                  ;# um
+set m5_strap_offset 0.3                 ;# um
 set grid_top M6
 set grid_pins M6
 
