@@ -196,7 +196,9 @@ central channel between P0 and P2 meets the north strip. The drop there is
 11.7 mV, against 6.4 mV at the worst point of any other 20 um tile, so
 the peak is local. In the channel the grid has a single M5 strap of each
 rail, since the straps beside the partitions fall inside their halos, and
-M6 stubs every 5.4 um tie it to the M7 stripe above. The 16 x 12 um box
+M6 stubs every 5.4 um tie it to the M7 stripe above. (Corrected in R21:
+VDD has two straps along the channel; only VSS's strap beside P0 is left
+out.) The 16 x 12 um box
 round the point holds 255 cells drawing 0.44 mW:
 
 - 29 flops of ``u_estimate`` (the estimate input registers);
