@@ -6,8 +6,8 @@ carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
 in a 2x2 array, with the top's own logic in strips round them: the skew
 buffers on the west side, the LLR merge on the east side, the estimate
 router on the north side and the ring, clocking and test logic on the south
-side. The die is 316.3 x 197.6 um (62,520 um2) and holds 117,622
-standard cells (R20) and twelve memories, four 256x128 in the west
+side. The die is 316.3 x 197.6 um (62,520 um2) and holds 117,603
+standard cells (R22) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
 We give here what a chip team needs to place the block, feed it and test
@@ -99,14 +99,14 @@ derate on cells and wires (10% on the memories).
      - result
      - run
    * - top, its partitions by their views
-     - setup +25.0 ps (func SS), hold +2.3 ps (shift FF)
-     - R20
+     - setup +21.9 ps (func SS), hold +2.3 ps (shift FF)
+     - R22
    * - partition
      - setup +27.7 ps (func SS), hold +3.3 ps (FF)
-     - R20
+     - R22
    * - flat across the hierarchy
-     - setup +22.0 ps (func SS), hold +3.6 ps (shift FF)
-     - R20
+     - setup +22.0 ps (func SS), hold +3.7 ps (shift FF)
+     - R22
 
 Clocks and modes
 ----------------
@@ -142,8 +142,8 @@ Clocks and modes
 
 All clocks have a 50% duty cycle. The scan clocks share one period, and
 each partition's edge must follow the previous clock's by 2 ns, with the
-top's edge 2 ns after partition 3's. Adjacent edges are at least 1.794 ns
-apart at the flops (P0 to P1 at SS, R20), against the required 1.6 ns.
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.792 ns
+apart at the flops (P0 to P1 at SS, R22), against the required 1.6 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -246,7 +246,7 @@ Rates and back-pressure
 Scan
 ----
 
-The block has 67 chains of 353 to 356 flops (R20). ``scan_in`` and
+The block has 67 chains of 353 to 356 flops (R22). ``scan_in`` and
 ``scan_out`` are 67 bits wide, with their pins on the south edge.
 
 .. list-table::
@@ -264,7 +264,7 @@ The block has 67 chains of 353 to 356 flops (R20). ``scan_in`` and
      - 32 to 66
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
-       3 in all (R20)
+       3 in all (R22)
 
 Chains are stitched one clock gate at a time, so a chain passes between
 the flops of two gates only a few times (158 such steps at the top, R19),
@@ -294,7 +294,7 @@ late in the scan period: after the edges of all four partitions and before
 the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value must reach the block's pin 8.2 to
 8.9 ns after that edge, counted from the clock's mean arrival at the top's
-registers (0.52 ns at SS, 0.30 ns at FF in R20). At the pins that is
+registers (0.52 ns at SS, 0.30 ns at FF in R22). At the pins that is
 about 0.50 to 1.42 ns after the edge of ``scan_clk_part3``. The
 top takes the change at its next ``scan_clk_top`` edge and each partition at
 its edge of the next period, so every level captures in the same period, in
@@ -311,7 +311,7 @@ kit's clock gates and leaves every flop behind a gate untimed. A chip's STA
 of shift must do the same. Each level builds a buffer tree for it from its
 pin, which repair then sizes.
 
-.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R20, SS and FF)
+.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R22, SS and FF)
    :header-rows: 1
 
    * - pin
@@ -328,7 +328,7 @@ pin, which repair then sizes.
      - 7.39 ns
    * - partition 1, ``scan_en``
      - its clock edge at its pin
-     - 4.46 ns
+     - 4.47 ns
      - 5.46 ns
    * - partition 2, ``scan_en``
      - its clock edge at its pin
@@ -340,9 +340,9 @@ pin, which repair then sizes.
      - 1.51 ns
 
 A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
-it, and the top meets that. The window leaves 376 ps of setup at the
-top's SRAM gates and 404 ps of hold at the partitions (worst of SS and
-FF, R20).
+it, and the top meets that. The window leaves 357 ps of setup at the
+top's flops and SRAM gates and 405 ps of hold at the partitions (worst of
+SS and FF, R22).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -372,7 +372,9 @@ The bump list in the views gives each bump's name, net and position. The grid us
      - M5 at a 2.7 um pitch, M6 at 5.4 um, the supply pins on M6
    * - top
      - M1, M2, M5, M6
-     - rails, and M5 and M6 at a 5.4 um pitch
+     - rails, and M5 and M6 at a 5.4 um pitch, the M5 straps starting
+       1.3 um into the core so that the central channel holds two of each
+       rail
    * - top
      - M7
      - 0.544 um at a 10.8 um pitch, over the partitions' M6 pins
@@ -402,23 +404,23 @@ memories' typical views and are estimates.
    * - top grid
      - 1.8%
      - workload
-     - VDD 1.26%, VSS 1.47%
-     - R20
+     - VDD 1.12%, VSS 0.91%
+     - R22
    * - partition grid
      - 0.6%
      - workload
      - VDD 0.14%, VSS 0.15%
-     - R20
+     - R22
    * - bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 1.96% (top VSS)
-     - R20
+     - 1.60% (P3 VDD)
+     - R22
    * - each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 1.42% (top window)
-     - R20
+     - 1.20% (P3 window)
+     - R22
 
 .. list-table:: Power
    :header-rows: 1
@@ -430,27 +432,27 @@ memories' typical views and are estimates.
    * - idle (clock running, no samples or estimates), standard cells
      - 1.97 mW
      - SS
-     - R20
+     - R22
    * - full load, standard cells
-     - 42.66 mW
+     - 42.67 mW
      - SS
-     - R20
+     - R22
    * - workload, standard cells (sign-off)
      - 48.38 mW, of which 7.87 mW for each partition
      - TT
-     - R20
+     - R22
    * - workload, whole block with memories (estimate)
      - 81.83 mW, of which 12.19 mW for each partition
      - TT
-     - R20
+     - R22
    * - shift window of ``scan_clk_top``
-     - 33.55 mW over 2.0 ns
+     - 33.56 mW over 2.0 ns
      - SS
-     - R20
+     - R22
    * - shift window of ``scan_clk_part0`` to ``scan_clk_part3``
      - 16.34, 21.67, 16.45 and 16.39 mW over 2.0 ns
      - SS
-     - R20
+     - R22
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -528,12 +530,12 @@ in capture) is compared with the top's own STA of the same mode and corner
 parasitics). They must agree within 5 ps or 1% of the slack, whichever is
 larger. The view's tables are interpolated in slew and load, and the
 wrapper sees each port's load through the view's pin capacitance, which
-moved a slack by up to 2.0 ps here. The 1% covers the setup slacks of about
+moved a slack by up to 1.9 ps here. The 1% covers the setup slacks of about
 6 ns. A port that is missing from a run, or has a slack in one run and none
 in the other, fails the check, as do a scan clock that is not a clock pin
 and a missing scan arc.
 
-.. list-table:: Read-back of the R20 layouts through the top's test-mode views
+.. list-table:: Read-back of the R22 layouts through the top's test-mode views
    :header-rows: 1
 
    * - mode
@@ -542,14 +544,14 @@ and a missing scan arc.
      - FF
      - verdict
    * - shift, 134 ports
-     - 2.02 ps (``scan_in[18]`` hold)
-     - 1.57 ps (``scan_in[18]`` hold)
-     - 1.36 ps (``scan_in[18]`` hold)
+     - 1.90 ps (``scan_in[18]`` hold)
+     - 1.34 ps (``scan_in[18]`` hold)
+     - 1.01 ps (``scan_in[48]`` hold)
      - pass
    * - capture, 135 ports
-     - 2.02 ps (``scan_in[18]`` hold)
-     - 1.57 ps (``scan_in[18]`` hold)
-     - 1.36 ps (``scan_in[18]`` hold)
+     - 1.90 ps (``scan_in[18]`` hold)
+     - 1.34 ps (``scan_in[18]`` hold)
+     - 1.01 ps (``scan_in[48]`` hold)
      - pass
 
 The figures are the largest difference between the wrapper and the top's
@@ -614,10 +616,10 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at sign-off (R20). The known weaknesses are these:
+Nothing is open at sign-off (R22). The known weaknesses are these:
 
 - Hold margins are thin, +2.3 ps at the partitions' scan inputs in shift,
-  +3.3 ps inside the partition and +3.6 ps flat in shift at FF, on top of
+  +3.3 ps inside the partition and +3.7 ps flat in shift at FF, on top of
   the 8 ps hold uncertainty. The layout stages repair hold to what
   sign-off needs, with no padding of their own.
 - Each memory is clocked through a clock gate on its chip enable, so a

@@ -295,7 +295,7 @@ in each skew buffer. One lane gives 72,000 cells in all, so two lanes stay
 nearest to the planned 118,000 instances as well as being the only build
 that carries 32 carriers.
 
-.. list-table:: Cells, planned and measured (R20)
+.. list-table:: Cells, planned and measured (R22)
    :header-rows: 1
 
    * - level
@@ -309,11 +309,11 @@ that carries 32 carriers.
    * - top, own logic
      - 14,000
      - 30,064
-     - 37,478
+     - 37,459
    * - all levels
      - 118,000
      - 102,296
-     - 117,622
+     - 117,603
 
 The sign-off limit on each level's cells is twice its planned size.
 
@@ -343,7 +343,7 @@ macros at 54%. The figures of the current synthesis are:
    * - item
      - size
    * - die
-     - 316.3 x 197.6 um (1.60:1, 62,520 um2, R20)
+     - 316.3 x 197.6 um (1.60:1, 62,520 um2, R22)
    * - partition
      - 97.3 x 75.6 um
    * - west column
@@ -433,6 +433,18 @@ so it runs at most 2.7 um along M7 (2 ohm) before it leaves on M6, about
 rail) are crossed by 9 M7 straps of each rail, so each partition has 126
 connections a rail, each a V6 array of 28 cuts at 8.2 ohm. At the 59 mA
 shift bound this drops 0.1 mV.
+
+Below M7 the top's cells are fed by M5 and M6 straps at a 5.4 um pitch,
+one VDD and one VSS strap side by side in each pitch, and M6 stubs tie
+the M5 straps to M7 wherever a partition's halo cuts the M6 straps. The
+M5 straps start 1.3 um into the core. The central channel between the
+partition columns is 10 um wide, 7.86 um of it outside the partitions'
+halos, and this offset puts two straps of each rail in it with at least
+1 um to each halo. At an offset of 0.3 um the VSS strap beside P0 fell at
+the edge of P0's halo and the grid left it out, so the channel's VSS ran
+on one strap, and the top's worst drop at workload and in the top's
+shift window sat at the channel's north mouth (run record R21). The
+partitions keep their own straps at a 2.7 um pitch.
 
 Clocks and modes
 ----------------
@@ -630,7 +642,7 @@ running, late in the scan period: after the edges of all four partitions
 and before the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value reaches the block's pin 8.2 to 8.9 ns
 after that edge, counted from its mean arrival at the top's registers
-(0.52 ns at SS and 0.30 ns at FF in run record R20, so about 0.50 to
+(0.52 ns at SS and 0.30 ns at FF in run record R22, so about 0.50 to
 1.42 ns after the edge of ``scan_clk_part3`` at the pins). Every level takes it at its next edge: the
 top at the next ``scan_clk_top`` edge, and partitions 0 to 3 at their edges
 of the next period. A capture cycle is therefore the same period at every

@@ -214,3 +214,23 @@ Runs
      - 0
      - 2,951 / 7,099
      - ``r20_release_1_3.rst``
+   * - R21
+     - chest
+     - the top with the channel grid, routed in a scratch build against R20's partition, sign-off's electrical, slack, corners, power, drop and clock checks, the own shift-window check
+     - +21.9 (chest, sign-off)
+     - 0
+     - +2.3 (chest, sign-off)
+     - 0
+     - not run
+     - 7,098 (top)
+     - ``r21_channel_grid.rst``
+   * - R22
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, release runs
+     - +27.7 (tracker), +21.9 (chest), +22.0 (flat)
+     - 0
+     - +3.3 (tracker), +2.3 (chest), +3.7 (flat)
+     - 0
+     - 0
+     - 2,951 / 7,098
+     - ``r22_release_1_3.rst``

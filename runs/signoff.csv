@@ -5,20 +5,20 @@ chest,bench_idle_to_ns,22841
 chest,bench_load_from_ns,4353
 chest,bench_load_to_ns,75832
 chest,bench_re_per_kcycle,2986
-chest,cell_area_um2,7099.02
+chest,cell_area_um2,7098.21
 chest,core_area_um2,60318.2
 chest,die_area_um2,62519.9
 chest,excepted_endpoints,322
 chest,exceptions,11
-chest,hold_slack_ns,0.002284
+chest,hold_slack_ns,0.002281
 chest,max_delays_ns,1.01725
 chest,multicycles,2
 chest,period_ns,1.01725
-chest,power_mw,81.8269
-chest,setup_slack_ns,0.025044
+chest,power_mw,81.8325
+chest,setup_slack_ns,0.021938
 chest,synth_cells,30064
 chest,timed_endpoints,105793
-chest,wire_length_um,390545
+chest,wire_length_um,390560
 tracker,bench_cycles,75013
 tracker,bench_idle_from_ns,2481
 tracker,bench_idle_to_ns,22841
