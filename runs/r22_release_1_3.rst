@@ -24,10 +24,10 @@ figures compared::
 
 The testbench files are those of release 1.1, which the lock check
 compares, and every run of the bench in the design description passed at
-both levels (bench 13 of 13 at the partition, 19 of 19 at the top). The clone's ``signoff/pending`` still held the project's own
-row for the shift-window aim, which the sign-off command does not read;
-the commit that lands this record empties it and changes no input of the
-build.
+both levels (bench 13 of 13 at the partition, 19 of 19 at the top). The
+clone's ``signoff/pending`` still held the project's own row for the
+shift-window aim, which the sign-off command does not read; the commit
+that lands this record empties it and changes no input of the build.
 
 The partition came out as in R20, to the byte: its final layout, its
 ECO line and its sign-off figures are R20's. The top's final layout is the
