@@ -435,8 +435,9 @@ connections a rail, each a V6 array of 28 cuts at 8.2 ohm. At the 59 mA
 shift bound this drops 0.1 mV.
 
 Below M7 the top's cells are fed by M5 and M6 straps at a 5.4 um pitch,
-one VDD and one VSS strap side by side in each pitch, and M6 stubs tie
-the M5 straps to M7 wherever a partition's halo cuts the M6 straps. The
+one VDD and one VSS strap side by side in each pitch. Where the
+partitions cut the M6 straps, short M6 stubs in the channels tie the M5
+straps to M7. The
 M5 straps start 1.3 um into the core. The central channel between the
 partition columns is 10 um wide, 7.86 um of it outside the partitions'
 halos, and this offset puts two straps of each rail in it with at least
