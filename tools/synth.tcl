@@ -48,12 +48,18 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-if {$level eq "chest"} {
-  read_rtl -top chest -blackbox tracker $rtl_files
-} else {
-  read_rtl -top $level $rtl_files
+# The level's build settings come as NAME=VALUE words in SYNTH_DEFINES.
+set design [regsub {16$} $level ""]
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
 }
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/${level}_flow.sdc
+if {$design eq "chest"} {
+  read_rtl -top chest {*}$defines -blackbox tracker $rtl_files
+} else {
+  read_rtl -top $design {*}$defines $rtl_files
+}
+read_sdc -read_dir constraints -read_dir /opt/signoff constraints/${design}_flow.sdc
 
 synthesize -effort medium
 report_results > $out_dir/synth_results.txt
