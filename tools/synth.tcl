@@ -16,7 +16,7 @@ foreach vt $vts {
     $nldm/asap7sc7p5t_SIMPLE_${name}_SS_nldm_211120.lib.gz \
     $nldm/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib]
 }
-read_liberty [list $nldm/fakeram_256x64.lib $nldm/fakeram_256x128.lib]
+read_liberty [list $nldm/fakeram_256x64.lib $nldm/fakeram_256x128.lib $nldm/fakeram7_128x64.lib]
 
 # CELLS
 # DFFHQx4 and DFFLQx4 have no scan twin, the fractional sizes crowd the
