@@ -50,12 +50,14 @@ set tap_distance 25
 # One bump array at 50 um pitch, VDD and VSS alternating. M8 and M9 hold a
 # mesh of both rails, 30% of each layer for each rail.
 set m5_strap_pitch 5.4                  ;# um
-# The M5 straps start 1.3 um into the core, so that the 10 um channel between
-# the partition columns holds two straps of each rail clear of both halos. At
-# 0.3 um the VSS strap beside P0 lay 12 nm outside P0's halo and the grid left
-# it out along the channel, so the channel's VSS ran on one strap and the
-# top's worst drop sat at the channel's north mouth (R21).
-set m5_strap_offset 1.3                 ;# um
+# The grid leaves out a strap that ends up within a partition's halo, so
+# the offset of the M5 straps comes from where the channels lie. It is the
+# least offset, in steps of 0.1 um, that gives every channel between
+# partition columns as many straps of each rail as fit with 1 um to each
+# halo. A hand-set 0.3 um had put the VSS strap beside P0 12 nm outside P0's
+# halo, and the channel's VSS ran on one strap (R21).
+set m5_strap_step 0.1                   ;# um
+set m5_strap_clearance 1.0              ;# um, strap edge to halo
 set grid_top M9
 set bump_pitch 50.0
 set bump_size 16.0
@@ -69,7 +71,7 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.62
-set scan_chains 35                      ;# CHEST_CHAINS of chest_pkg
+set scan_chains [package_value CHEST_CHAINS]
 set max_chain_length 400
 set scan_enable_fanout 24
 set sync_first_stages [list {*.meta\[*\]*} {*.stages\[0\]*}]

@@ -49,7 +49,7 @@ proc keep_out {inst pin_side} {
 }
 
 # DIE
-if {$level eq "tracker"} {
+if {$design eq "tracker"} {
   lassign [dict get $plan partition] die_width die_height
 } else {
   lassign [dict get $plan die] die_width die_height
@@ -61,7 +61,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACROS
 set pin_sides_of {}
-if {$level eq "tracker"} {
+if {$design eq "tracker"} {
   # The channel store is the SRAM that estimate beats write, found because
   # its inputs reach est_data within a few cells. It goes to the north edge beside the
   # estimate pins, the tracked store beside it, pins facing each other
@@ -91,12 +91,12 @@ if {$level eq "tracker"} {
     }
     return 0
   }
-  set stores [instances_of fakeram_256x64]
+  set stores [instances_of $store_sram]
   set channel_store [lindex $stores 0]
   foreach store $stores {
     if {[reaches_port $store est_data* 6]} { set channel_store $store }
   }
-  lassign [master_size fakeram_256x64] width height
+  lassign [master_size $store_sram] width height
   set top [expr {$die_height - $core_margin - $macro_halo - $height}]
   foreach store $stores {
     if {$store eq $channel_store} {
@@ -123,12 +123,18 @@ if {$level eq "tracker"} {
 
   # Skew buffers in the west column, mirrored so their pins face the array.
   # Lane p feeds partition p, so lanes 0 and 2 sit in the north row, lanes 1
-  # and 3 in the south row, and lanes 0 and 1 take the inner column.
+  # and 3 in the south row, and lanes 0 and 1 take the inner column. A lane
+  # with two macros stacks them, the first by name on top.
   lassign [dict get $plan skew] columns rows
   lassign [dict get $plan west] x0 y0 x1 y1
-  set skew_buffers [instances_of fakeram_256x128]
+  set skew_buffers [lmap inst [instances_of $skew_sram] {
+    if {![string match u_skew* [$inst getName]]} continue
+    set inst
+  }]
   foreach buffer $skew_buffers {
     if {![regexp {^u_skew(\d)} [$buffer getName] -> lane]} { error "no lane for [$buffer getName]" }
+    set stack [lmap other $skew_buffers { if {![string match u_skew$lane* [$other getName]]} continue; set other }]
+    set below [expr {[llength $stack] - 1 - [lsearch $stack $buffer]}]
     if {$rows == 2} {
       set column [expr {$lane < 2 ? 1 : 0}]
       set y [expr {$lane % 2 == 0 ? $y1 - $plan_skew_halo - $skew_height : $y0 + $plan_skew_halo}]
@@ -136,6 +142,7 @@ if {$level eq "tracker"} {
       set column [lsearch {2 3 0 1} $lane]
       set y [expr {($y0 + $y1 - $skew_height) / 2}]
     }
+    set y [expr {$y + $below * ($skew_macro_height + 2 * $plan_skew_halo)}]
     set x [expr {$x0 + $plan_skew_halo + $column * ($skew_width + $plan_skew_gap)}]
     place_macro -macro_name [$buffer getName] -location [list [snap $x $site_width] [snap $y $row_height]] \
       -orientation MY
@@ -162,7 +169,7 @@ proc ports_matching {patterns} {
 }
 
 set lane_names {}
-if {$level eq "chest"} {
+if {$design eq "chest"} {
   # Lanes face their skew buffer and partition row. From the top down, lanes
   # 2 and 0 take the north half of an edge and lanes 1 and 3 the south half.
   # The handshakes that serve every lane stay free.

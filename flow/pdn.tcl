@@ -4,15 +4,75 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M5 OFFSET
+# Channels lie between the halos of neighbouring partition columns. VSS
+# straps stand at the offset from the core's edge and VDD straps one width
+# and spacing further. Each channel is held to the most straps of each rail
+# that any offset gives it, and the least offset that gives all of them wins.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+if {[llength $blocks]} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+  set columns [lsort -real -unique [lmap box $boxes { lindex $box 0 }]]
+  set channels {}
+  for {set column 0} {$column < [llength $columns] - 1} {incr column} {
+    set west [tcl::mathfunc::max {*}[lmap box $boxes {
+      if {[lindex $box 0] != [lindex $columns $column]} continue
+      lindex $box 1
+    }]]
+    set east [lindex $columns [expr {$column + 1}]]
+    lappend channels [list [expr {$west + $block_halo + $m5_strap_clearance}] \
+                           [expr {$east - $block_halo - $m5_strap_clearance}]]
+  }
+  set core_x [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+  set half [expr {$m5_strap_width / 2}]
+  set steps [expr {int(round($m5_strap_pitch / $m5_strap_step))}]
+  set counts {}
+  for {set step 0} {$step < $steps} {incr step} {
+    set offset [expr {$step * $m5_strap_step}]
+    set row {}
+    foreach channel $channels {
+      lassign $channel low high
+      set fitted {}
+      foreach shift [list 0.0 [expr {$m5_strap_width + $m5_strap_spacing}]] {
+        set first [expr {$core_x + $offset + $shift}]
+        set count 0
+        for {set strap [expr {int(ceil(($low + $half - $first) / $m5_strap_pitch))}]} \
+            {$first + $strap * $m5_strap_pitch + $half <= $high} {incr strap} {
+          incr count
+        }
+        lappend fitted $count
+      }
+      lappend row [tcl::mathfunc::min {*}$fitted]
+    }
+    lappend counts $offset $row
+  }
+  set most {}
+  for {set channel 0} {$channel < [llength $channels]} {incr channel} {
+    lappend most [tcl::mathfunc::max {*}[lmap {offset row} $counts { lindex $row $channel }]]
+  }
+  foreach {offset row} $counts {
+    if {$row eq $most} { set m5_strap_offset $offset; break }
+  }
+  puts [format "m5 straps: offset %.2f um, %s straps of each rail in channels %s" $m5_strap_offset $most \
+          [lmap channel $channels { format %.3f-%.3f {*}$channel }]]
+}
+
 # STANDARD CELLS
-if {$level eq "tracker"} {
+if {$design eq "tracker"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 } else {
   define_pdn_grid -name core -voltage_domains CORE
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -37,7 +97,7 @@ if {$grid_top eq "M9"} {
 
 # MACROS
 # The SRAMs carry their supplies on M4 under the M5 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 

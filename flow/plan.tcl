@@ -3,6 +3,8 @@
 # areas of both levels, so the partitions fit the array of the top.
 
 set chip_settings [interp create]
+$chip_settings eval [list set lanes $lanes]
+$chip_settings eval [list proc package_value {name} [info body package_value]]
 $chip_settings eval source flow/chest.tcl
 foreach name {utilization aspect channel array_gap min_strip units partitions skew_gap skew_halo} {
   set plan_$name [$chip_settings eval set plan_$name]
@@ -16,7 +18,7 @@ proc read_unit_areas {file} {
   gets $channel
   while {[gets $channel line] >= 0} {
     lassign $line unit cell_area cells macro_area macros
-    dict set areas $unit [list $cell_area $macros]
+    dict set areas $unit [list $cell_area $macros $macro_area]
   }
   close $channel
   return $areas
@@ -31,27 +33,29 @@ proc master_size {name} {
 proc snap {value step} { expr {round($value / $step) * $step} }
 
 # AREAS
+# A skew buffer's macros stand in one stack, halo to halo.
 set site_width 0.054
 set row_height 0.27
-lassign [master_size fakeram_256x64] small_width small_height
-lassign [master_size fakeram_256x128] skew_width skew_height
+set chip_units [read_unit_areas build/chest$build_suffix/units.txt]
+set skew_stack [lindex [dict get $chip_units [lindex [dict get $plan_units west] 0]] 1]
+lassign [master_size $skew_sram] skew_width skew_macro_height
+set skew_height [expr {$skew_stack * $skew_macro_height + ($skew_stack - 1) * 2 * $plan_skew_halo}]
 
-set tracker_cells 0.0
-dict for {unit row} [read_unit_areas build/tracker/units.txt] {
-  set tracker_cells [expr {$tracker_cells + [lindex $row 0]}]
+set tracker_area 0.0
+dict for {unit row} [read_unit_areas build/tracker$build_suffix/units.txt] {
+  set tracker_area [expr {$tracker_area + [lindex $row 0] + [lindex $row 2]}]
 }
-set tracker_need [expr {($tracker_cells + 2 * $small_width * $small_height) / $plan_utilization}]
+set tracker_need [expr {$tracker_area / $plan_utilization}]
 
 set strip_cells {west 0.0 east 0.0 north 0.0 south 0.0}
-dict for {unit row} [read_unit_areas build/chest/units.txt] {
+dict for {unit row} $chip_units {
   if {[string match u_tracker* $unit]} continue
   set side south
   dict for {strip members} $plan_units {
     if {$unit in $members} { set side $strip }
   }
-  dict set strip_cells $side [expr {[dict get $strip_cells $side] + [lindex $row 0]}]
+  dict set strip_cells $side [expr {[dict get $strip_cells $side] + [lindex $row 0] + [lindex $row 2]}]
 }
-dict set strip_cells west [expr {[dict get $strip_cells west] + 4 * $skew_width * $skew_height}]
 set strip_need [dict map {strip area} $strip_cells { expr {$area / $plan_utilization} }]
 
 # GEOMETRY

@@ -1,7 +1,30 @@
 set level $::env(LEVEL)
 set build_dir build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
-source flow/$level.tcl
+
+# BUILD
+# The 16-carrier levels carry the suffix 16 and are built at one lane from
+# the same settings. Sizes that follow the lane count come from the package.
+set build_suffix [regsub {^(tracker|chest)} $level ""]
+set lanes [dict get {{} 2 16 1} $build_suffix]
+
+proc package_value {name} {
+  global lanes
+  set channel [open rtl/chest_pkg.sv]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "localparam int $name = (\[^;\]+);" $text -> value]} { error "no $name in chest_pkg" }
+  set value [regsub -all {\m(LANES)\M} $value $lanes]
+  foreach word [lsort -unique [regexp -all -inline {\m[A-Z][A-Z0-9_]*\M} $value]] {
+    set value [regsub -all "\\m$word\\M" $value [package_value $word]]
+  }
+  return [expr $value]
+}
+
+set srams [expr {$lanes == 2 ? {fakeram_256x64 fakeram_256x128} : {fakeram7_128x64}}]
+set store_sram [lindex $srams 0]
+set skew_sram [lindex $srams end]
+source flow/[regsub {16$} $level ""].tcl
 set_thread_count 4
 
 set vts {L R SL}                        ;# the first gives flops and clock buffers
@@ -18,7 +41,7 @@ proc bar_cells {} {
 }
 
 proc library_files {corner} {
-  global platform vts corner_tags blocks
+  global platform vts corner_tags blocks srams build_suffix
   set tag [dict get $corner_tags $corner]
   set nldm $platform/lib/NLDM
   set files {}
@@ -31,9 +54,9 @@ proc library_files {corner} {
     }
   }
   # The SRAM views are typical only, and the constraints derate them.
-  lappend files $nldm/fakeram_256x64.lib $nldm/fakeram_256x128.lib
+  foreach sram $srams { lappend files $nldm/$sram.lib }
   foreach block $blocks {
-    lappend files build/$block/${block}_$corner.lib
+    lappend files build/$block$build_suffix/${block}_$corner.lib
   }
   return $files
 }
@@ -46,15 +69,14 @@ proc read_libraries {corner {scene ""}} {
 }
 
 proc read_physical {} {
-  global platform vts blocks
+  global platform vts blocks srams build_suffix
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vts {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram_256x64.lef
-  read_lef $platform/lef/fakeram_256x128.lef
+  foreach sram $srams { read_lef $platform/lef/$sram.lef }
   foreach block $blocks {
-    read_lef build/$block/$block.lef
+    read_lef build/$block$build_suffix/$block.lef
   }
 }
 

@@ -32,7 +32,7 @@ set clock_layers M4-M6
 
 # PLACEMENT
 set place_density 0.62
-set scan_chains 8                       ;# TRACKER_CHAINS of chest_pkg
+set scan_chains [package_value TRACKER_CHAINS]
 set max_chain_length 400
 set scan_enable_fanout 24
 set sync_first_stages {}

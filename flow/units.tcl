@@ -11,7 +11,7 @@ read_physical
 # Partitions come in as their netlists, and their gates fall to their own
 # units.
 foreach block $physical_blocks {
-  read_verilog build/$block/synth.v
+  read_verilog build/$block$build_suffix/synth.v
 }
 read_verilog $build_dir/synth.v
 link_design $design

@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from own_checks import PARTITIONS, finish, records, session, supply, verdict
+from own_checks import PARTITIONS, SUFFIX, finish, records, session, supply, verdict
 
 RAILS = ("VDD", "VSS")
 
@@ -47,12 +47,12 @@ def main():
     # are taken as they come.
     parts = [f"u_tracker{p}" for p in range(PARTITIONS)]
     started = [session(args.tool, "scripts/view_drop.tcl",
-                       {"LEVEL": "tracker", "DEF": args.tracker_def, "SPEF": args.tracker_spef, "CORNER": args.corner,
+                       {"LEVEL": "tracker" + SUFFIX, "DEF": args.tracker_def, "SPEF": args.tracker_spef, "CORNER": args.corner,
                         "SDC": "constraints/tracker_func.sdc", "BLOCKS": "",
                         "VIEWS": ";".join(f"part{p} {load / f'u_tracker{p}.txt'}" for p in range(PARTITIONS)),
                         "OUT_DIR": work / "tracker"}, work / "tracker.log"),
                session(args.tool, "scripts/view_drop.tcl",
-                       {"LEVEL": "chest", "DEF": args.chest_def, "SPEF": args.chest_spef, "CORNER": args.corner,
+                       {"LEVEL": "chest" + SUFFIX, "DEF": args.chest_def, "SPEF": args.chest_spef, "CORNER": args.corner,
                         "SDC": "constraints/chest_func.sdc", "BLOCKS": " ".join(parts),
                         "VIEWS": f"top {load / 'chest.txt'}", "BUMPS": args.bumps, "OUT_DIR": work / "chest"},
                        work / "chest.log")]

@@ -6,6 +6,8 @@ import sys
 from pathlib import Path
 
 PARTITIONS = 4
+# The 16-carrier levels carry the suffix 16, and the makefile exports LANES.
+SUFFIX = "16" if os.environ.get("LANES") == "1" else ""
 
 
 def session(tool, script, environment, log_path):

@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from own_checks import PARTITIONS, finish, parasitics, records, session, verdict
+from own_checks import PARTITIONS, SUFFIX, finish, parasitics, records, session, verdict
 
 MIN_ANNOTATED = 0.95
 
@@ -36,11 +36,11 @@ def main():
     common = {"CORNER": args.corner}
     started = [
         session(args.tool, "scripts/power_report.tcl",
-                {**common, "LEVEL": "tracker", "DEF": args.tracker_def, "SPEF": args.tracker_spef,
+                {**common, "LEVEL": "tracker" + SUFFIX, "DEF": args.tracker_def, "SPEF": args.tracker_spef,
                  "SDC": "constraints/tracker_func.sdc", "ACTIVITY": ";".join(tracker_entries)},
                 work / "tracker.log"),
         session(args.tool, "scripts/power_report.tcl",
-                {**common, "LEVEL": "chest", "DEF": args.chest_def, "SPEF": args.chest_spef,
+                {**common, "LEVEL": "chest" + SUFFIX, "DEF": args.chest_def, "SPEF": args.chest_spef,
                  "SDC": "constraints/chest_func.sdc", "ACTIVITY": ";".join(chest_entries)},
                 work / "chest.log"),
     ]

@@ -6,7 +6,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from own_checks import PARTITIONS, finish, parasitics, records, session
+from own_checks import PARTITIONS, SUFFIX, finish, parasitics, records, session
 
 WINDOWS = ("top", "part0", "part1", "part2", "part3")
 PARTS = [f"u_tracker{p}" for p in range(PARTITIONS)]
@@ -168,7 +168,7 @@ def main():
     print(f"  power sessions: {len(jobs) - len(waiting)} of {len(jobs)} up to date", flush=True)
     def run(job):
         name, level, mode, script, share, stamp, job_digest = job
-        environment = {"LEVEL": level, **inputs[level], "CORNER": args.corner,
+        environment = {"LEVEL": level + SUFFIX, **inputs[level], "CORNER": args.corner,
                        "SDC": f"constraints/{level}_{mode}.sdc", "WINDOW_NS": args.window_ns,
                        "OUT_DIR": work / "power"}
         if share is not None:

@@ -10,7 +10,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from own_checks import PARTITIONS, finish, session, simulation_netlist
+from own_checks import PARTITIONS, SUFFIX, finish, session, simulation_netlist
 from saif_pins import CONNECTION, INSTANCE, escaped, plain
 from scan_shift import chain_table, read_chains
 
@@ -298,7 +298,7 @@ def shift_models(sources, folder):
         text = Path(source).read_text()
         changed = text.replace("always_ff @(posedge clk)", "always @(posedge clk)").replace(
             "rd_out <= 'x;", "rd_out <= rd_out;")
-        start = ("  initial begin\n    for (int i = 0; i < 256; i++) memory[i] = {8{(i + 1) * 32'h9e37_79b9}};\n"
+        start = ("  initial begin\n    for (int i = 0; i < $size(memory); i++) memory[i] = {8{(i + 1) * 32'h9e37_79b9}};\n"
                  "    rd_out = memory[0];\n  end\n\n")
         changed = changed.replace("  always @(posedge clk)", start + "  always @(posedge clk)", 1)
         if changed.count("rd_out <= rd_out;") != 1 or "initial begin" not in changed:
@@ -319,7 +319,7 @@ def write_delays(args, folder):
     for level in ("tracker", "chest"):
         path = folder / f"{level}.sdf"
         started = [session(args.tool, "scripts/shift_sdf.tcl",
-                           {"LEVEL": level, "DEF": getattr(args, f"{level}_def"), "SPEF": getattr(args, f"{level}_spef"),
+                           {"LEVEL": level + SUFFIX, "DEF": getattr(args, f"{level}_def"), "SPEF": getattr(args, f"{level}_spef"),
                             "CORNER": args.corner, "SDC": f"constraints/{level}_shift.sdc", "SDF": path},
                            folder / f"{level}.log")]
         finish(started, "shift_activity")

@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from own_checks import PARTITIONS, finish, records, session, supply, verdict
+from own_checks import PARTITIONS, SUFFIX, finish, records, session, supply, verdict
 
 RAILS = ("VDD", "VSS")
 WINDOWS = ("top", "part0", "part1", "part2", "part3")
@@ -57,11 +57,11 @@ def main():
                           for window in WINDOWS for label in PARTS)
     top_views = ";".join(f"{window} {views / f'shift_{window}' / 'chest.txt'}" for window in WINDOWS)
     started = [session(args.tool, "scripts/view_drop.tcl",
-                       {"LEVEL": "tracker", "DEF": args.tracker_def, "SPEF": args.tracker_spef, "CORNER": args.corner,
+                       {"LEVEL": "tracker" + SUFFIX, "DEF": args.tracker_def, "SPEF": args.tracker_spef, "CORNER": args.corner,
                         "SDC": "constraints/tracker_shift.sdc", "VIEWS": part_views, "BLOCKS": "",
                         "OUT_DIR": work / "tracker"}, work / "tracker.log"),
                session(args.tool, "scripts/view_drop.tcl",
-                       {"LEVEL": "chest", "DEF": args.chest_def, "SPEF": args.chest_spef, "CORNER": args.corner,
+                       {"LEVEL": "chest" + SUFFIX, "DEF": args.chest_def, "SPEF": args.chest_spef, "CORNER": args.corner,
                         "SDC": "constraints/chest_shift.sdc", "VIEWS": top_views, "BLOCKS": " ".join(PARTS),
                         "BUMPS": args.bumps, "OUT_DIR": work / "chest"}, work / "chest.log")]
     tracker_log, chest_log = finish(started, "shift_ir")
