@@ -8,18 +8,19 @@ OPENROAD ?= openroad -no_init -exit
 PYTHON ?= python3
 OWN_STAGE ?= final
 OWN_CORNER ?= slow
-OWN = build/own/$(OWN_STAGE)
+OWN = build/own$(SUFFIX)/$(OWN_STAGE)
 
-TRACKER_DEF ?= build/tracker/$(OWN_STAGE).def
-CHEST_DEF ?= build/chest/$(OWN_STAGE).def
-TRACKER_NETLIST ?= build/tracker/$(OWN_STAGE).v
-CHEST_NETLIST ?= build/chest/$(OWN_STAGE).v
-TRACKER_SPEF ?= $(wildcard build/tracker/$(OWN_STAGE).spef)
-CHEST_SPEF ?= $(wildcard build/chest/$(OWN_STAGE).spef)
-TRACKER_CHAINS ?= build/tracker/scan_chains.txt
-CHEST_CHAINS ?= build/chest/scan_chains.txt
-CHEST_BUMPS ?= build/chest/bumps.txt
+TRACKER_DEF ?= build/$(T)/$(OWN_STAGE).def
+CHEST_DEF ?= build/$(C)/$(OWN_STAGE).def
+TRACKER_NETLIST ?= build/$(T)/$(OWN_STAGE).v
+CHEST_NETLIST ?= build/$(C)/$(OWN_STAGE).v
+TRACKER_SPEF ?= $(wildcard build/$(T)/$(OWN_STAGE).spef)
+CHEST_SPEF ?= $(wildcard build/$(C)/$(OWN_STAGE).spef)
+TRACKER_CHAINS ?= build/$(T)/scan_chains.txt
+CHEST_CHAINS ?= build/$(C)/scan_chains.txt
+CHEST_BUMPS ?= build/$(C)/bumps.txt
 OWN_CELLS = build/own/cells/asap7_cells.v
+MACRO_MODELS = $(foreach sram,$(SRAMS),--macro-model tb/models/$(sram).sv)
 
 LEVEL_INPUTS = --tracker-def $(TRACKER_DEF) --chest-def $(CHEST_DEF) \
   --tracker-spef "$(TRACKER_SPEF)" --chest-spef "$(CHEST_SPEF)" --corner $(OWN_CORNER)
@@ -38,15 +39,15 @@ $(OWN_CELLS): scripts/cell_models.py
 own-scan-shift: $(OWN_CELLS)
 	$(PYTHON) scripts/scan_shift.py --level tracker --simulator "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) \
 	  --tracker-netlist $(TRACKER_NETLIST) --tracker-chains $(TRACKER_CHAINS) \
-	  --macro-model tb/models/fakeram_256x64.sv --macro-model tb/models/fakeram_256x128.sv --work $(OWN)/scan
+	  $(MACRO_MODELS) --work $(OWN)/scan
 	$(PYTHON) scripts/scan_shift.py --level chest --simulator "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) \
 	  --tracker-netlist $(TRACKER_NETLIST) --tracker-chains $(TRACKER_CHAINS) \
 	  --chest-netlist $(CHEST_NETLIST) --chest-chains $(CHEST_CHAINS) \
-	  --macro-model tb/models/fakeram_256x64.sv --macro-model tb/models/fakeram_256x128.sv --work $(OWN)/scan
+	  $(MACRO_MODELS) --work $(OWN)/scan
 
 # X PROPAGATION
 own-xprop: $(OWN_CELLS)
-	$(PYTHON) scripts/xprop.py --simulator "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) --work build/own/xprop
+	$(PYTHON) scripts/xprop.py --simulator "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) --work build/own$(SUFFIX)/xprop
 
 # ACTIVITY
 # One gate-level run of the bench for each of the workload and idle runs,
@@ -64,7 +65,7 @@ own-activity-shift: $(OWN_CELLS)
 	$(PYTHON) scripts/shift_activity.py --simulator "$(OWN_SIM_SHIFT)" --sdf-option "$(OWN_SIM_DELAYS)" \
 	  --tool "$(OPENROAD)" $(LEVEL_INPUTS) --cells $(OWN_CELLS) --tracker-netlist $(TRACKER_NETLIST) --chest-netlist $(CHEST_NETLIST) \
 	  --tracker-chains $(TRACKER_CHAINS) --chest-chains $(CHEST_CHAINS) \
-	  --macro-model tb/models/fakeram_256x64.sv --macro-model tb/models/fakeram_256x128.sv --work $(OWN)/shift_activity
+	  $(MACRO_MODELS) --work $(OWN)/shift_activity
 
 own-activity: own-activity-workload own-activity-idle own-activity-shift
 
@@ -75,7 +76,7 @@ own-shift-cases:
 	! $(PYTHON) scripts/shift_activity.py --check-vcd tests/cases/shift_quiet_window.vcd --from-ps 1000 --record 1
 	! $(PYTHON) scripts/shift_activity.py --check-vcd tests/cases/shift_truncated.vcd --from-ps 1000 --record 1
 	mkdir -p $(OWN)/shift_cases
-	! LEVEL=tracker DEF=$(TRACKER_DEF) SPEF="$(TRACKER_SPEF)" CORNER=$(OWN_CORNER) SDC=constraints/tracker_shift.sdc \
+	! LEVEL=$(T) DEF=$(TRACKER_DEF) SPEF="$(TRACKER_SPEF)" CORNER=$(OWN_CORNER) SDC=constraints/tracker_shift.sdc \
 	  VIEWS="truncated tests/cases/view_truncated.txt" BLOCKS= OUT_DIR=$(OWN)/shift_cases \
 	  $(OPENROAD) scripts/view_drop.tcl > $(OWN)/shift_cases/view.log 2>&1
 	grep -q "2 instances of 3 (truncated)" $(OWN)/shift_cases/view.log
@@ -105,5 +106,5 @@ own-shift-ir: power-views own-shift-cases
 
 # SUMMARY
 own-summary:
-	$(PYTHON) scripts/summary.py --tracker-def $(TRACKER_DEF) --chest-def $(CHEST_DEF) \
+	$(PYTHON) scripts/summary.py --tracker-def $(TRACKER_DEF) --chest-def $(CHEST_DEF) --tracker-lef build/$(T)/tracker.lef \
 	  --tracker-chains $(TRACKER_CHAINS) --chest-chains $(CHEST_CHAINS)

@@ -2,16 +2,16 @@
 # Every mode and corner is timed flat in a session of its own. Each target
 # prints one table, and fails on a miss or on a session that did not finish.
 TIMING_TOOL ?= $(PNR)
-TIMING_DIR ?= build/own_timing
+TIMING_DIR ?= build/own_timing$(SUFFIX)
 
-TIMING_TRACKER_DEF ?= build/tracker/final.def
-TIMING_CHEST_DEF ?= build/chest/final.def
-TIMING_TRACKER_NETLIST ?= build/tracker/final.v
-TIMING_CHEST_NETLIST ?= build/chest/final.v
-TIMING_TRACKER_SPEF ?= build/tracker/final.spef
-TIMING_CHEST_SPEF ?= build/chest/final.spef
-TIMING_TRACKER_SIGNOFF ?= $(wildcard build/signoff/tracker build/signoff/tracker.*)
-TIMING_CHEST_SIGNOFF ?= $(wildcard build/signoff/chest build/signoff/chest.*)
+TIMING_TRACKER_DEF ?= build/$(T)/final.def
+TIMING_CHEST_DEF ?= build/$(C)/final.def
+TIMING_TRACKER_NETLIST ?= build/$(T)/final.v
+TIMING_CHEST_NETLIST ?= build/$(C)/final.v
+TIMING_TRACKER_SPEF ?= build/$(T)/final.spef
+TIMING_CHEST_SPEF ?= build/$(C)/final.spef
+TIMING_TRACKER_SIGNOFF ?= $(wildcard build/signoff/$(T) build/signoff/$(T).*)
+TIMING_CHEST_SIGNOFF ?= $(wildcard build/signoff/$(C) build/signoff/$(C).*)
 TIMING_SDC ?= constraints/chest_%.sdc
 TIMING_MODES ?= func shift capture
 
@@ -24,7 +24,7 @@ SHIFT_CLOCKS ?= scan_clk_top scan_clk_part0 scan_clk_part1 scan_clk_part2 scan_c
 SHIFT_SEPARATION_MIN ?= 1600            # ps
 SHIFT_OCV ?= 0.05
 
-SLEW_LEVELS ?= tracker chest
+SLEW_LEVELS ?= $(T) $(C)
 SLEW_CORNERS ?= SS TT FF
 SLEW_TRACKER_SDC ?= constraints/tracker_%.sdc
 SLEW_CHEST_SDC ?= $(TIMING_SDC)
@@ -42,7 +42,7 @@ timing_spef = $(or $(firstword $(foreach run,$(TIMING_$(1)_SIGNOFF),$(if $(shell
 # timing_session SCRIPT,MODE,CORNER,SDC,SETTINGS runs one session and shows
 # its verdict lines. A failure is kept in the shell's status for the end.
 timing_session = echo "$(subst _,-,$(1)): $(2) $(3)"; \
-  LEVEL=chest MODE=$(2) CORNER=$(3) SDC=$(4) OUT_DIR=$(TIMING_DIR)/$(1) $(5) \
+  LEVEL=$(C) MODE=$(2) CORNER=$(3) SDC=$(4) OUT_DIR=$(TIMING_DIR)/$(1) $(5) \
   TRACKER_NETLIST=$(TIMING_TRACKER_NETLIST) CHEST_NETLIST=$(TIMING_CHEST_NETLIST) \
   TRACKER_SPEF=$(call timing_spef,TRACKER,$(3)) CHEST_SPEF=$(call timing_spef,CHEST,$(3)) \
   $(TIMING_TOOL) scripts/$(1).tcl > $(TIMING_DIR)/$(1)/$(2)_$(3).log 2>&1 || status=1; \
@@ -77,7 +77,7 @@ shift-separation:
 # with its own constraints, whose clock-path limit the script reads.
 upper = $(shell echo $(1) | tr a-z A-Z)
 clock_slew_session = echo "clock-slew: $(1) $(2) $(3)"; \
-  LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(subst %,$(2),$(SLEW_$(call upper,$(1))_SDC)) \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(subst %,$(2),$(SLEW_$(call upper,$(call design_of,$(1)))_SDC)) \
   OUT_DIR=$(TIMING_DIR)/clock_slew \
   TRACKER_NETLIST=$(TIMING_TRACKER_NETLIST) CHEST_NETLIST=$(TIMING_CHEST_NETLIST) \
   TRACKER_SPEF=$(call timing_spef,TRACKER,$(3)) CHEST_SPEF=$(call timing_spef,CHEST,$(3)) \
@@ -106,14 +106,14 @@ scan_enable_session = LEVEL=$(1) CORNER=$(2) $(3) $(TIMING_TOOL) scripts/scan_en
 scan-enable:
 	@rm -rf $(TIMING_DIR)/scan_enable && mkdir -p $(TIMING_DIR)/scan_enable
 	@status=0; \
-	$(foreach level,tracker chest,$(foreach corner,$(SCAN_ENABLE_CORNERS),\
+	$(foreach level,$(T) $(C),$(foreach corner,$(SCAN_ENABLE_CORNERS),\
 	  $(call scan_enable_session,$(level),$(corner)))) \
 	echo "scan-enable: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 # A capture mode that holds scan_en constant must fail.
 scan-enable-cases:
 	@rm -rf $(TIMING_DIR)/scan_enable && mkdir -p $(TIMING_DIR)/scan_enable
-	@status=0; $(call scan_enable_session,chest,SS,CAPTURE_SDC=tests/cases/capture_scan_en_constant.sdc) \
+	@status=0; $(call scan_enable_session,$(C),SS,CAPTURE_SDC=tests/cases/capture_scan_en_constant.sdc) \
 	if [ $$status = 0 ]; then echo "scan-enable-cases: FAIL, the constant scan_en passed"; exit 1; fi; \
 	echo "scan-enable-cases: PASS, the constant scan_en failed"
 

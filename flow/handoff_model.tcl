@@ -21,8 +21,8 @@ set_propagated_clock [all_clocks]
 # VIEWS
 # A test mode's view carries the mode in its name, and the abstract comes
 # with the func views only.
-set view [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set view [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 write_timing_model -library_name $view -cell_name $design $views_dir/$view.lib
 if {$mode eq "func" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 }

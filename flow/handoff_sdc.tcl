@@ -17,7 +17,7 @@ read_spef $build_dir/final.spef
 # copy of their library and are written once.
 foreach mode $modes {
   read_sdc -mode $mode constraints/${design}_$mode.sdc
-  set file $views_dir/${design}_$mode.sdc
+  set file $views_dir/${level}_$mode.sdc
   write_sdc -mode $mode -digits 6 $file
 
   set channel [open $file]
@@ -44,4 +44,4 @@ foreach lib [[ord::get_db] getLibs] {
     if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} { lappend physical [$master getName] }
   }
 }
-write_verilog -remove_cells $physical $views_dir/$design.v
+write_verilog -remove_cells $physical $views_dir/$level.v

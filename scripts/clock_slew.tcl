@@ -42,7 +42,7 @@ if {[info commands read_liberty] eq ""} {
 # SESSION
 # The top is timed flat with its partitions, as the flat timing check loads
 # it. The partition is timed alone, with its own constraints.
-if {$::env(LEVEL) eq "chest"} {
+if {[regsub {16$} $::env(LEVEL) ""] eq "chest"} {
   set design_only 1
   source scripts/flat_timing.tcl
 } else {

@@ -7,31 +7,35 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-LEVELS = ("tracker", "chest")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture")
 TEST_MODES = ("shift", "capture")
 TOP = "chest"
 PARTITION = "tracker"
+# The 16-carrier views carry the suffix 16 in their file and library names,
+# and their cells keep the module names.
+SUFFIX = "16" if os.environ.get("LANES") == "1" else ""
+TOP_VIEW = TOP + SUFFIX
+PARTITION_VIEW = PARTITION + SUFFIX
+LEVELS = (PARTITION_VIEW, TOP_VIEW)
 SESSION_LIMIT_S = 900
 PARALLEL_SESSIONS = 2
 PARTITIONS = 4
-PARTITION_CHAINS = 8
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.01
 
 
 def view_files(levels):
     files = []
-    if TOP in levels:
-        files += [f"{TOP}.gds", f"{TOP}_bumps.txt", f"{TOP}_bump_feeds.txt"]
+    if TOP_VIEW in levels:
+        files += [f"{TOP_VIEW}.gds", f"{TOP_VIEW}_bumps.txt", f"{TOP_VIEW}_bump_feeds.txt"]
     for level in levels:
         files += [f"{level}.lef", f"{level}.v", f"{level}_physical.v"]
         files += [f"{level}_{corner}.lib" for corner in CORNERS]
         files += [f"{level}_{corner}.spef" for corner in CORNERS]
         files += [f"{level}_{mode}.sdc" for mode in MODES]
-    if TOP in levels:
-        files += [f"{TOP}_{mode}_{corner}.lib" for mode in TEST_MODES for corner in CORNERS]
+    if TOP_VIEW in levels:
+        files += [f"{TOP_VIEW}_{mode}_{corner}.lib" for mode in TEST_MODES for corner in CORNERS]
     return files
 
 
@@ -69,7 +73,7 @@ def lef_size(path, macro):
 # The top must be the only top cell and hold one partition layout for each
 # partition instance of the netlist, within the outline of its abstract.
 def check_gds(views, results):
-    gds = views / f"{TOP}.gds"
+    gds = views / f"{TOP_VIEW}.gds"
     if not gds.exists() or gds.stat().st_size == 0:
         return
     try:
@@ -85,7 +89,7 @@ def check_gds(views, results):
         faults.append(f"top cells {tops}, expected [{TOP}]")
     top = layout.cell(TOP)
     partition = layout.cell(PARTITION)
-    netlist = views / f"{TOP}.v"
+    netlist = views / f"{TOP_VIEW}.v"
     expected = len(re.findall(rf"^\s*{PARTITION}\s+\S+\s*\(", netlist.read_text(), re.M)) if netlist.exists() else None
     if top is None or partition is None:
         faults.append(f"no cell {TOP if top is None else PARTITION}")
@@ -96,7 +100,7 @@ def check_gds(views, results):
         if expected is not None and placed != expected:
             faults.append(f"{placed} {PARTITION} instances, the netlist has {expected}")
         box = top.dbbox()
-        size = lef_size(views / f"{TOP}.lef", TOP) if (views / f"{TOP}.lef").exists() else None
+        size = lef_size(views / f"{TOP_VIEW}.lef", TOP) if (views / f"{TOP_VIEW}.lef").exists() else None
         if size and (box.left < -0.001 or box.bottom < -0.001 or box.right > size[0] + 0.001 or box.top > size[1] + 0.001):
             faults.append(f"shapes reach {box}, outside the abstract's {size[0]} x {size[1]} um")
         results.figures.append(f"gds {TOP}: {placed} {PARTITION} instances, shapes {box.width():.3f} x {box.height():.3f} um")
@@ -114,12 +118,12 @@ def read_rows(path, header, faults):
 
 
 def check_bumps(views, results):
-    bumps_path = views / f"{TOP}_bumps.txt"
-    feeds_path = views / f"{TOP}_bump_feeds.txt"
+    bumps_path = views / f"{TOP_VIEW}_bumps.txt"
+    feeds_path = views / f"{TOP_VIEW}_bump_feeds.txt"
     if not all(path.exists() and path.stat().st_size for path in (bumps_path, feeds_path)):
         return
     faults = []
-    size = lef_size(views / f"{TOP}.lef", TOP) if (views / f"{TOP}.lef").exists() else None
+    size = lef_size(views / f"{TOP_VIEW}.lef", TOP) if (views / f"{TOP_VIEW}.lef").exists() else None
     pads = []
     counts = {}
     for number, fields in read_rows(bumps_path, ["bump", "net", "x", "y", "size"], faults):
@@ -197,8 +201,8 @@ def netlist_ports(path, module):
     return ports
 
 
-def scan_clock(bit):
-    return f"scan_clk_part{bit // PARTITION_CHAINS}" if bit < PARTITIONS * PARTITION_CHAINS else "scan_clk_top"
+def scan_clock(bit, partition_chains):
+    return f"scan_clk_part{bit // partition_chains}" if bit < PARTITIONS * partition_chains else "scan_clk_top"
 
 
 def missing_arcs(pins, wanted):
@@ -218,27 +222,30 @@ def record_arcs(path, wanted, faults, results):
 # theirs. The partition's views, written with scan_en free, must time its
 # scan ports against clk, because the top uses them in every mode.
 def check_arcs(views, levels, results):
-    if PARTITION in levels:
-        ports = netlist_ports(views / f"{PARTITION}.v", PARTITION)
+    if PARTITION_VIEW in levels:
+        ports = netlist_ports(views / f"{PARTITION_VIEW}.v", PARTITION)
         width = next((bits[0] - bits[1] + 1 for _, name, bits in ports if name == "scan_in" and bits), 0)
         wanted = [("scan_en", "clk", kind) for kind in ("setup_rising", "hold_rising")]
         for bit in range(width):
             wanted += [(f"scan_in[{bit}]", "clk", "setup_rising"), (f"scan_in[{bit}]", "clk", "hold_rising"),
                        (f"scan_out[{bit}]", "clk", "rising_edge")]
         for corner in CORNERS:
-            path = views / f"{PARTITION}_{corner}.lib"
+            path = views / f"{PARTITION_VIEW}_{corner}.lib"
             if path.exists() and path.stat().st_size:
-                faults = [] if width else [f"no scan_in bus in {PARTITION}.v"]
+                faults = [] if width else [f"no scan_in bus in {PARTITION_VIEW}.v"]
                 record_arcs(path, wanted, faults + missing_arcs(liberty_pins(path), wanted), results)
-    if TOP not in levels:
+    if TOP_VIEW not in levels:
         return
-    ports = netlist_ports(views / f"{TOP}.v", TOP)
+    ports = netlist_ports(views / f"{TOP_VIEW}.v", TOP)
     width = next((bits[0] - bits[1] + 1 for _, name, bits in ports if name == "scan_in" and bits), 0)
+    partition_netlist = views / f"{PARTITION_VIEW}.v"
+    partition_ports = netlist_ports(partition_netlist, PARTITION) if partition_netlist.exists() else []
+    partition_chains = next((bits[0] - bits[1] + 1 for _, name, bits in partition_ports if name == "scan_in" and bits), 0)
     clocks = ["scan_clk_top"] + [f"scan_clk_part{part}" for part in range(PARTITIONS)]
     for mode in TEST_MODES:
         wanted = []
-        for bit in range(width):
-            clock = scan_clock(bit)
+        for bit in range(width if partition_chains else 0):
+            clock = scan_clock(bit, partition_chains)
             wanted += [(f"scan_in[{bit}]", clock, "setup_rising"), (f"scan_in[{bit}]", clock, "hold_rising"),
                        (f"scan_out[{bit}]", clock, "rising_edge")]
         if mode == "capture":
@@ -250,11 +257,12 @@ def check_arcs(views, levels, results):
                 names = [name] if bits is None else [f"{name}[{bit}]" for bit in range(bits[1], bits[0] + 1)]
                 wanted += [(pin, "scan_clk_top", kind) for pin in names for kind in kinds]
         for corner in CORNERS:
-            path = views / f"{TOP}_{mode}_{corner}.lib"
+            path = views / f"{TOP_VIEW}_{mode}_{corner}.lib"
             if not path.exists() or not path.stat().st_size:
                 continue
             pins = liberty_pins(path)
-            faults = [] if width else [f"no scan_in bus in {TOP}.v"]
+            faults = [] if width else [f"no scan_in bus in {TOP_VIEW}.v"]
+            faults += [] if partition_chains else [f"no scan_in bus in {PARTITION_VIEW}.v"]
             faults += [f"{clock} is not a clock pin" for clock in clocks if not pins.get(clock, {}).get("clock")]
             record_arcs(path, wanted, faults + missing_arcs(pins, wanted), results)
 
@@ -311,7 +319,7 @@ def run_jobs(jobs, work, results):
 # A chip-level module with the top as one cell, each port wired to a port
 # of the same name.
 def write_wrapper(views, path):
-    ports = netlist_ports(views / f"{TOP}.v", TOP)
+    ports = netlist_ports(views / f"{TOP_VIEW}.v", TOP)
     if not ports:
         return False
     lines = [f"module {TOP}_chip ({', '.join(name for _, name, _ in ports)});"]
@@ -390,7 +398,7 @@ def compare_ports(mode, corner, own, wrapper, results):
                                   f"over the {tolerance:.1f} ps tolerance")
     results.figures.append(f"wrapper {mode} {corner}: {len(expected)} ports, worst difference {worst[0]:+.2f} ps"
                            f" at {worst[1]}")
-    results.add("wrapper", f"{TOP}_{mode}_{corner}.lib", faults[:20] +
+    results.add("wrapper", f"{TOP_VIEW}_{mode}_{corner}.lib", faults[:20] +
                 ([f"and {len(faults) - 20} more"] if len(faults) > 20 else []))
 
 
@@ -398,7 +406,7 @@ def run_sessions(views, work, levels, layout_tool, sta, results):
     work.mkdir(parents=True, exist_ok=True)
     jobs = []
     for corner in CORNERS:
-        environment = {"LEVEL": TOP, "CORNER": corner, "VIEWS_DIR": str(views), "LEVELS": " ".join(levels)}
+        environment = {"LEVEL": TOP_VIEW, "CORNER": corner, "VIEWS_DIR": str(views), "LEVELS": " ".join(levels)}
         jobs.append((f"layout_{corner}", layout_tool, "scripts/handoff_read_layout.tcl", environment))
     for level in levels:
         for corner in CORNERS:
@@ -406,27 +414,27 @@ def run_sessions(views, work, levels, layout_tool, sta, results):
                 environment = {"LEVEL": level, "CORNER": corner, "MODE": mode, "VIEWS_DIR": str(views)}
                 jobs.append((f"timing_{level}_{corner}_{mode}", sta, "scripts/handoff_read_timing.tcl", environment))
     timing = run_jobs(jobs, work, results)
-    if TOP not in levels:
+    if TOP_VIEW not in levels:
         return
 
     # Chip-level read-back of the test-mode views
     jobs = []
-    wrapper_netlist = work / f"{TOP}_chip.v"
+    wrapper_netlist = work / f"{TOP_VIEW}_chip.v"
     if not write_wrapper(views, wrapper_netlist):
-        results.add("wrapper", f"{TOP}.v", [f"no module {TOP} to wrap"])
+        results.add("wrapper", f"{TOP_VIEW}.v", [f"no module {TOP} to wrap"])
         return
     for mode in TEST_MODES:
         for corner in CORNERS:
-            own = timing[f"timing_{TOP}_{corner}_{mode}"]
-            stem = work / f"{TOP}_chip_{mode}_{corner}"
-            faults = rewrite_sdc(views / f"{TOP}_{mode}.sdc", own["references"], stem.with_suffix(".sdc"))
-            results.add("wrapper", f"{TOP}_{mode}.sdc", faults)
-            environment = {"LEVEL": TOP, "CORNER": corner, "MODE": mode, "VIEWS_DIR": str(views),
+            own = timing[f"timing_{TOP_VIEW}_{corner}_{mode}"]
+            stem = work / f"{TOP_VIEW}_chip_{mode}_{corner}"
+            faults = rewrite_sdc(views / f"{TOP_VIEW}_{mode}.sdc", own["references"], stem.with_suffix(".sdc"))
+            results.add("wrapper", f"{TOP_VIEW}_{mode}.sdc", faults)
+            environment = {"LEVEL": TOP_VIEW, "CORNER": corner, "MODE": mode, "VIEWS_DIR": str(views),
                            "WRAPPER_NETLIST": str(wrapper_netlist), "WRAPPER_SDC": str(stem.with_suffix(".sdc"))}
             jobs.append((f"wrapper_{mode}_{corner}", sta, "scripts/handoff_read_wrapper.tcl", environment))
     for name, wrapped in run_jobs(jobs, work, results).items():
         _, mode, corner = name.split("_")
-        compare_ports(mode, corner, timing[f"timing_{TOP}_{corner}_{mode}"]["ports"], wrapped["ports"], results)
+        compare_ports(mode, corner, timing[f"timing_{TOP_VIEW}_{corner}_{mode}"]["ports"], wrapped["ports"], results)
 
 
 # REPORT
@@ -434,7 +442,7 @@ def check(views, work, levels, layout_tool, sta):
     results = Results()
     files = view_files(levels)
     check_present(views, files, results)
-    if TOP in levels:
+    if TOP_VIEW in levels:
         check_gds(views, results)
         check_bumps(views, results)
     check_arcs(views, levels, results)

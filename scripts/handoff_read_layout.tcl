@@ -45,15 +45,16 @@ foreach level $levels {
 # Supply pins are in the abstract only.
 foreach level $levels {
   set faults {}
-  set master [[ord::get_db] findMaster $level]
+  set cell [regsub {16$} $level ""]
+  set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     lappend faults "no macro $level"
   } elseif {[$master getType] ne "BLOCK"} {
     lappend faults "$level is of class [$master getType], not BLOCK"
   }
   set library [sta::find_liberty ${level}_$corner]
-  if {$library eq "NULL" || [$library find_liberty_cell $level] eq "NULL"} {
-    lappend faults "no cell $level in library ${level}_$corner"
+  if {$library eq "NULL" || [$library find_liberty_cell $cell] eq "NULL"} {
+    lappend faults "no cell $cell in library ${level}_$corner"
   }
   if {![llength $faults]} {
     set lef_pins {}
@@ -61,7 +62,7 @@ foreach level $levels {
       if {[$mterm getSigType] ni {POWER GROUND}} { lappend lef_pins [$mterm getName] }
     }
     set lib_pins {}
-    foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+    foreach pin [get_lib_pins ${level}_$corner/$cell/*] {
       if {![$pin is_bus]} { lappend lib_pins [get_name $pin] }
     }
     foreach name [lsort [struct::set difference $lef_pins $lib_pins]] { lappend faults "$name in the LEF only" }

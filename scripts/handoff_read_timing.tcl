@@ -17,19 +17,19 @@ set blocks {}
 set libraries [library_files $corner]
 foreach file $libraries { read_liberty $file }
 foreach block $partitions {
-  set file $views_dir/${block}_$corner.lib
+  set file $views_dir/${block}${build_suffix}_$corner.lib
   lappend libraries $file
   reading liberty $file [list read_liberty $file]
 }
 
 # NETLIST
-set netlist $views_dir/$design.v
+set netlist $views_dir/$level.v
 reading netlist $netlist [list read_verilog $netlist]
 reading link $netlist [list link_design $design]
 
 # PARASITICS
 # A driver left unannotated is a miss unless its pin is left open.
-set spef $views_dir/${design}_$corner.spef
+set spef $views_dir/${level}_$corner.spef
 reading spef $spef [list read_spef $spef]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -49,7 +49,7 @@ verdict annotation $spef $faults
 
 # CONSTRAINTS
 # sta keeps one mode a session.
-set sdc $views_dir/${design}_$mode.sdc
+set sdc $views_dir/${level}_$mode.sdc
 reading sdc $sdc [list read_sdc $sdc]
 proc slack {side} {
   set value [sta::worst_slack $side]
@@ -90,7 +90,7 @@ if {$design eq "chest" && $mode ne "func"} {
 
 # OWN VIEW
 # Read last, so that the netlist was linked without it.
-set file $views_dir/${design}_$corner.lib
+set file $views_dir/${level}_$corner.lib
 reading liberty $file [list read_liberty $file]
 
 puts "views-check: done misses $misses"

@@ -13,7 +13,7 @@ source scripts/handoff_sta_reading.tcl
 # The kit gives the driving cells of the constraints.
 set blocks {}
 foreach file [library_files $corner] { read_liberty $file }
-set view $views_dir/${design}_${mode}_$corner.lib
+set view $views_dir/${level}_${mode}_$corner.lib
 reading liberty $view [list read_liberty $view]
 
 # WRAPPER

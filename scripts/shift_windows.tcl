@@ -64,7 +64,7 @@ proc report_split {label factor} {
   puts "WINDOWSPLIT $label $split"
 }
 
-if {$level eq "tracker"} {
+if {$design eq "tracker"} {
   # PARTITION
   set clock [start_clock clk]
   set_power_activity -pins $flop_outputs -activity 1.0 -clock $clock -duty 0.5

@@ -68,6 +68,44 @@ def level_figures(path, sizes, classes, row_height):
             "cells": cells, "macros": macros, "taps": sum(1 for _, m, _, _ in components if m.startswith("TAPCELL"))}
 
 
+def read_straps(path):
+    """Stripe segments of VDD and VSS on M5 and M6: (net, layer, centre, low, high, width) in um."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    section = re.search(r"(?ms)^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text)
+    if not section:
+        raise ValueError(f"{path}: no SPECIALNETS")
+    straps = []
+    for net, body in re.findall(r"(?ms)^\s*-\s+(VDD|VSS)\b(.*?);\s*$", section[1]):
+        pattern = r"(?:ROUTED|NEW)\s+(M5|M6)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)"
+        for layer, width, x0, y0, x1, y1 in re.findall(pattern, body):
+            x0, y0 = float(x0), float(y0)
+            x1 = x0 if x1 == "*" else float(x1)
+            y1 = y0 if y1 == "*" else float(y1)
+            if layer == "M5" and x0 == x1:
+                straps.append((net, layer, x0 / units, min(y0, y1) / units, max(y0, y1) / units, float(width) / units))
+            elif layer == "M6" and y0 == y1:
+                straps.append((net, layer, y0 / units, min(x0, x1) / units, max(x0, x1) / units, float(width) / units))
+    return straps
+
+
+def flow_setting(name, config="flow/chest.tcl"):
+    match = re.search(rf"^set {name}\s+(\S+)", Path(config).read_text(), re.M)
+    if not match:
+        raise ValueError(f"{config}: no {name}")
+    return float(match[1])
+
+
+def covered(segments, low, high):
+    reach, total = low, 0.0
+    for start, end in sorted(segments):
+        start, end = max(start, reach), min(end, high)
+        if end > start:
+            total += end - start
+            reach = end
+    return total / (high - low)
+
+
 def read_chains(path):
     lengths = []
     with open(path) as report:
@@ -97,7 +135,7 @@ def main():
 
     try:
         lefs = sorted(glob.glob(f"{args.platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-        lefs += [f"{args.platform}/lef/fakeram_256x64.lef", f"{args.platform}/lef/fakeram_256x128.lef", args.tracker_lef]
+        lefs += sorted(glob.glob(f"{args.platform}/lef/fakeram*.lef")) + [args.tracker_lef]
         sizes, classes = lef_sizes(lefs)
         row_height = sizes["TAPCELL_ASAP7_75t_R"][1]
         tracker = level_figures(args.tracker_def, sizes, classes, row_height)
@@ -145,6 +183,57 @@ def main():
     ok &= good
     print(f"{'PASS' if good else 'FAIL'} channels: " + ", ".join(f"{pair} {width:.2f}" for width, pair in channels)
           + f" um (limit {args.channel_limit:.0f} um)")
+
+    # STRAPS
+    # Each channel must hold as many straps of each rail as fit at the grid's
+    # pitch with the planned clearance to both halos: M5 in channels between
+    # partition columns, M6 between rows. A strap counts where it runs along
+    # most of the channel, since the grid drops a strap near a halo along the
+    # partitions only.
+    halo = flow_setting("block_halo")
+    clearance = flow_setting("m5_strap_clearance")
+    straps = read_straps(args.chest_def)
+    good = bool(straps)
+    lines = []
+    for width, pair in channels:
+        first, second = pair.split("-")
+        _, ax, ay, aw, ah = blocks[first]
+        _, bx, by, bw, bh = blocks[second]
+        if min(ay + ah, by + bh) - max(ay, by) > 0:
+            layer, low, high = "M5", min(ax + aw, bx + bw), max(ax, bx)
+            along = (min(ay, by), max(ay + ah, by + bh))
+        else:
+            layer, low, high = "M6", min(ay + ah, by + bh), max(ay, by)
+            along = (min(ax, bx), max(ax + aw, bx + bw))
+        rails = {}
+        for net in ("VSS", "VDD"):
+            centres = sorted({c for n, l, c, _, _, _ in straps if n == net and l == layer})
+            steps = [round(b - a, 3) for a, b in zip(centres, centres[1:])]
+            rails[net] = {"pitch": max(set(steps), key=steps.count) if steps else 0.0, "found": 0}
+            for centre in centres:
+                segments = [(lo, hi) for n, l, c, lo, hi, w in straps if n == net and l == layer and c == centre]
+                strap_width = max(w for n, l, c, lo, hi, w in straps if n == net and l == layer and c == centre)
+                inside = centre - strap_width / 2 >= low + halo and centre + strap_width / 2 <= high - halo
+                if inside and covered(segments, *along) >= 0.9:
+                    rails[net]["found"] += 1
+        pitch = rails["VSS"]["pitch"]
+        widths = [w for n, l, _, _, _, w in straps if l == layer]
+        vss = [c for n, l, c, _, _, _ in straps if n == "VSS" and l == layer]
+        vdd = [c for n, l, c, _, _, _ in straps if n == "VDD" and l == layer]
+        if not pitch or not widths or not vss or not vdd:
+            good = False
+            lines.append(f"{pair} {layer} no strap pattern")
+            continue
+        first_vss = min(vss)
+        pair_span = (min(c for c in vdd if c > first_vss) - first_vss) + max(widths)
+        room = (high - low) - 2 * halo - 2 * clearance - pair_span
+        planned = int(room // pitch) + 1 if room >= 0 else 0
+        found = min(rails["VSS"]["found"], rails["VDD"]["found"])
+        good &= found >= planned
+        lines.append(f"{pair} {layer} VSS {rails['VSS']['found']} VDD {rails['VDD']['found']} of {planned}")
+    ok &= good
+    print(f"{'PASS' if good else 'FAIL'} straps: " + ", ".join(lines)
+          + f" (planned: as many as fit with {clearance:.1f} um to each {halo:.2f} um halo)")
 
     # CHAINS
     longest, shortest = max(chains), min(chains)
