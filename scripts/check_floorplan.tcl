@@ -47,18 +47,12 @@ proc chain_step {net} {
 
 # Any error fails the check, so one that cannot run never passes.
 if {[catch {
-  set level $::env(LEVEL)
   set def $::env(DEF)
+  source flow/setup.tcl
   set build_dir [file dirname $def]
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  source flow/$level.tcl
 
   # DESIGN
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-  read_lef $platform/lef/fakeram_256x64.lef
-  read_lef $platform/lef/fakeram_256x128.lef
-  foreach block $blocks { read_lef build/$block/$block.lef }
+  read_physical
   read_def $def
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -79,10 +73,10 @@ if {[catch {
   }
 
   # DIE
-  lassign [dict get $plan [expr {$level eq "tracker" ? "partition" : "die"}]] want_width want_height
+  lassign [dict get $plan [expr {$design eq "tracker" ? "partition" : "die"}]] want_width want_height
   verdict die [expr {abs($die_width - $want_width) < 0.01 && abs($die_height - $want_height) < 0.01}] \
     [format "%.3f x %.3f um, plan %.3f x %.3f" $die_width $die_height $want_width $want_height]
-  if {$level eq "chest"} {
+  if {$design eq "chest"} {
     set aspect [expr {$die_width / $die_height}]
     verdict aspect [expr {$aspect > 1.5 && $aspect < 1.7}] [format "%.3f" $aspect]
   }
@@ -104,7 +98,7 @@ if {[catch {
   set utilization [expr {$placed_area / $core_area}]
   verdict utilization [expr {$utilization <= 0.80}] [format "%.1f%% of the core, macros included" [expr {100 * $utilization}]]
   set need [dict get $plan tracker_need]
-  if {$level eq "tracker"} {
+  if {$design eq "tracker"} {
     verdict partition_area [expr {abs($die_width * $die_height - $need) <= 0.02 * $need}] \
       [format "%.0f um2 against %.0f planned at 54%%" [expr {$die_width * $die_height}] $need]
   }
@@ -123,7 +117,7 @@ if {[catch {
     if {$master eq "tracker"} {
       set slot [dict get [dict get $plan place] $name]
       set good [expr {$orient eq "R0" && abs($x0 - [lindex $slot 0]) < 0.06 && abs($y0 - [lindex $slot 1]) < 0.28}]
-    } elseif {$master eq "fakeram_256x128"} {
+    } elseif {[string match u_skew* $name]} {
       lassign [dict get $plan west] wx0 wy0 wx1 wy1
       set good [expr {$orient eq "MY" && $x0 >= $wx0 && $x1 <= $wx1}]
     } else {
@@ -133,7 +127,7 @@ if {[catch {
   }
   verdict macros $oriented [expr {$oriented ? "[llength $macros] macros in place, pins toward the logic" : [join $detail "; "]}]
 
-  if {$level eq "chest"} {
+  if {$design eq "chest"} {
     set channels {}
     foreach {a b} {u_tracker0 u_tracker2 u_tracker1 u_tracker3 u_tracker1 u_tracker0 u_tracker3 u_tracker2} {
       lassign [box_um [[$block findInst $a] getBBox]] ax0 ay0 ax1 ay1
@@ -252,7 +246,7 @@ if {[catch {
   }
   set grid_index [[[[ord::get_db] getTech] findLayer $grid_top] getRoutingLevel]
   verdict grid_layers [expr {$supply_top == $grid_index}] "supply straps up to M$supply_top, target $grid_top"
-  if {$level eq "tracker"} {
+  if {$design eq "tracker"} {
     set pins_ok [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq [list $grid_pins]}]
     verdict supply_pins $pins_ok "supply pins on [lsort -unique $supply_pins]"
   }
@@ -288,7 +282,7 @@ if {[catch {
   # Every two bumps keep the bump pitch, every pad lies on the die, nearest
   # neighbours carry different rails, and each feed point lies under a pad
   # of its own net.
-  if {$level eq "chest"} {
+  if {$design eq "chest"} {
     set array_file [expr {[info exists ::env(BUMP_ARRAY)] ? $::env(BUMP_ARRAY) : "$build_dir/bump_array.txt"}]
     set feed_file [expr {[info exists ::env(BUMP_FEEDS)] ? $::env(BUMP_FEEDS) : "$build_dir/bumps.txt"}]
     set bumps {}
@@ -388,7 +382,7 @@ if {[catch {
   verdict chain_length [expr {$longest <= $max_chain_length}] "$shortest to $longest flops, at most $max_chain_length"
   set spread [expr {$shortest ? double($longest) / $shortest - 1 : 1}]
   set other_levels {}
-  foreach other {tracker chest} {
+  foreach other [list tracker$build_suffix chest$build_suffix] {
     if {$other eq $level || ![file exists build/$other/scan_chains.txt]} continue
     set channel [open build/$other/scan_chains.txt]
     gets $channel
