@@ -47,14 +47,15 @@ own-scan-shift: $(OWN_CELLS)
 
 # X PROPAGATION
 own-xprop: $(OWN_CELLS)
-	$(PYTHON) scripts/xprop.py --simulator "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) --work build/own$(SUFFIX)/xprop
+	$(PYTHON) scripts/xprop.py --simulator "$(OWN_SIM_RTL)" --design $(CHEST_DESIGN) --cells $(OWN_CELLS) \
+	  --work build/own$(SUFFIX)/xprop
 
 # ACTIVITY
 # One gate-level run of the bench for each of the workload and idle runs,
 # shared by the power and drop checks. A run is skipped while the checksums
 # of its inputs stay the same, and the netlists are not made from here.
 own-activity-workload own-activity-idle: own-activity-%: $(OWN_CELLS)
-	$(PYTHON) scripts/activity.py --run "+test=$*" --rtl-simulator "$(OWN_SIM_RTL)" \
+	$(PYTHON) scripts/activity.py --run "+test=$*" --design $(CHEST_DESIGN) --rtl-simulator "$(OWN_SIM_RTL)" \
 	  --gate-simulator "$(OWN_SIM_ACTIVITY)" --cells $(OWN_CELLS) \
 	  --tracker-netlist $(TRACKER_NETLIST) --chest-netlist $(CHEST_NETLIST) --work $(OWN)/activity/$*
 

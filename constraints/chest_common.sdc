@@ -2,7 +2,7 @@
 set core_period 1017.25
 set ring_period 10000.0
 set scan_period 10000.0
-set tracker_chains 8                    ;# TRACKER_CHAINS of chest_pkg
+set tracker_chains [llength [get_pins u_tracker0/scan_in*]]
 
 if {$sdc_mode in {func flow}} {
   create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]

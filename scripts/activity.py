@@ -24,11 +24,12 @@ def run(command, log_path):
     return result.returncode, Path(log_path).read_text()
 
 
-def write_list(path, sources):
+def write_list(path, sources, defines=()):
     missing = [source for source in sources if not Path(source).is_file()]
     if missing:
         sys.exit(f"activity: missing input {' '.join(missing)}")
-    Path(path).write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
+    Path(path).write_text("".join(f"+define+{define}\n" for define in defines)
+                          + "".join(f"{Path(source).resolve()}\n" for source in sources))
 
 
 def main():
@@ -84,7 +85,8 @@ def main():
     # The RTL run gives the start of the window, because the activity file
     # must know it before the gate-level run begins.
     rtl_list = work / "rtl.f"
-    write_list(rtl_list, [args.cells, *design["files"], *bench["files"]])
+    defines = sorted(set(design.get("defines") or []) | set(bench.get("defines") or []))
+    write_list(rtl_list, [args.cells, *design["files"], *bench["files"]], defines)
     command = shlex.split(args.rtl_simulator.format(files=rtl_list, top=bench["top"])) + plusargs
     code, text = run(command, work / "rtl.log")
     rtl_figures = figures(text)
@@ -105,7 +107,7 @@ def main():
     package = [source for source in design["files"] if source.endswith("_pkg.sv")]
     gate_list = work / "gate.f"
     netlists = [simulation_netlist(netlist, work / "netlists") for netlist in (args.tracker_netlist, args.chest_netlist)]
-    write_list(gate_list, [args.cells, *models, *netlists, *package, *others])
+    write_list(gate_list, [args.cells, *models, *netlists, *package, *others], defines)
     net_activity = work / "nets.saif"
     command = shlex.split(args.gate_simulator.format(files=gate_list, top=bench["top"], activity=net_activity,
                                                      scope=f"{bench['top']}.dut", from_ps=start * 1000))

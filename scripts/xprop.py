@@ -34,7 +34,9 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     file_list = work / "files.f"
-    file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
+    defines = design.get("defines") or []
+    file_list.write_text("".join(f"+define+{define}\n" for define in defines)
+                         + "".join(f"{Path(source).resolve()}\n" for source in sources))
 
     # SIMULATION
     command = shlex.split(args.simulator.format(files=file_list, top="xprop_tb"))
