@@ -322,15 +322,28 @@ module chest_skew
   assign address = read_access ? {slot_carrier, read_word_q}
                                : {queue_carrier_q[queue_head_q], queue_word_q[queue_head_q]};
 
-  sram_256x128 u_sram (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .enable     (read_access | write_access),
-    .write      (write_access),
-    .address    (address),
-    .write_data ({32'd0, queue_data_q[queue_head_q]}),
-    .read_data  (read_data)
-  );
+  if (LANES == 2) begin : g_sram_wide
+    sram_256x128 u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (read_access | write_access),
+      .write      (write_access),
+      .address    (address),
+      .write_data ({32'd0, queue_data_q[queue_head_q]}),
+      .read_data  (read_data)
+    );
+  end else begin : g_sram_narrow
+    // Only carriers 0 to 3 are admitted, so the top address bit stays low.
+    sram_128x128 u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (read_access | write_access),
+      .write      (write_access),
+      .address    (address[6:0]),
+      .write_data ({32'd0, queue_data_q[queue_head_q]}),
+      .read_data  (read_data)
+    );
+  end
 
   // FETCH STAGE
   logic          fetch_valid_q;

@@ -120,15 +120,28 @@ module tracker_store
   assign estimate_grant = estimate_request && !copy_reading;
   assign channel_address = copy_reading ? 8'({copy_carrier, copy_index}) : estimate_address;
 
-  sram_256x64 u_channel_store (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .enable     (copy_reading || estimate_request),
-    .write      (!copy_reading),
-    .address    (channel_address),
-    .write_data (estimate_channel),
-    .read_data  (channel_read)
-  );
+  if (LANES == 2) begin : g_channel_wide
+    sram_256x64 u_channel_store (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (copy_reading || estimate_request),
+      .write      (!copy_reading),
+      .address    (channel_address),
+      .write_data (estimate_channel),
+      .read_data  (channel_read)
+    );
+  end else begin : g_channel_narrow
+    // Four carriers fill 128 words, so the top address bit stays low.
+    sram_128x64 u_channel_store (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (copy_reading || estimate_request),
+      .write      (!copy_reading),
+      .address    (channel_address[6:0]),
+      .write_data (estimate_channel),
+      .read_data  (channel_read)
+    );
+  end
 
   // TRACKED STORE ARBITRATION
   // Copy writes first, then write-backs, then prefetches. A prefetch also
@@ -172,15 +185,27 @@ module tracker_store
     end
   end
 
-  sram_256x64 u_tracked_store (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .enable     (copy_write || spill_grant || fetch_grant),
-    .write      (copy_write || spill_grant),
-    .address    (tracked_address),
-    .write_data (copy_write ? channel_read : spill_channel),
-    .read_data  (tracked_read)
-  );
+  if (LANES == 2) begin : g_tracked_wide
+    sram_256x64 u_tracked_store (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (copy_write || spill_grant || fetch_grant),
+      .write      (copy_write || spill_grant),
+      .address    (tracked_address),
+      .write_data (copy_write ? channel_read : spill_channel),
+      .read_data  (tracked_read)
+    );
+  end else begin : g_tracked_narrow
+    sram_128x64 u_tracked_store (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (copy_write || spill_grant || fetch_grant),
+      .write      (copy_write || spill_grant),
+      .address    (tracked_address[6:0]),
+      .write_data (copy_write ? channel_read : spill_channel),
+      .read_data  (tracked_read)
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

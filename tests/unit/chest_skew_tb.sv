@@ -149,13 +149,24 @@ module chest_skew_tb;
   // an access at all.
   int shift_requests = 0;
   int shift_enables = 0;
+  logic       sram_request;
+  logic [1:0] macro_enables;
+
+  if (LANES == 2) begin : g_watch_wide
+    assign sram_request = dut.g_sram_wide.u_sram.enable;
+    assign macro_enables = {1'b0, dut.g_sram_wide.u_sram.u_macro.ce_in};
+  end else begin : g_watch_narrow
+    assign sram_request = dut.g_sram_narrow.u_sram.enable;
+    assign macro_enables = {dut.g_sram_narrow.u_sram.u_macro_high.ce_in,
+                            dut.g_sram_narrow.u_sram.u_macro_low.ce_in};
+  end
 
   always @(posedge clk) begin
     if (scan_en) begin
-      if (dut.u_sram.enable) begin
+      if (sram_request) begin
         shift_requests++;
       end
-      if (dut.u_sram.u_macro.ce_in !== 1'b0) begin
+      if (macro_enables !== 2'b00) begin
         shift_enables++;
       end
     end

@@ -290,13 +290,27 @@ module tracker_unit_tb;
   // count shows that the wrappers were asked for an access at all.
   int shift_requests = 0;
   int shift_enables = 0;
+  logic [1:0] store_requests;
+  logic [1:0] macro_enables;
+
+  if (LANES == 2) begin : g_watch_wide
+    assign store_requests = {dut.u_store.g_channel_wide.u_channel_store.enable,
+                             dut.u_store.g_tracked_wide.u_tracked_store.enable};
+    assign macro_enables = {dut.u_store.g_channel_wide.u_channel_store.u_macro.ce_in,
+                            dut.u_store.g_tracked_wide.u_tracked_store.u_macro.ce_in};
+  end else begin : g_watch_narrow
+    assign store_requests = {dut.u_store.g_channel_narrow.u_channel_store.enable,
+                             dut.u_store.g_tracked_narrow.u_tracked_store.enable};
+    assign macro_enables = {dut.u_store.g_channel_narrow.u_channel_store.u_macro.ce_in,
+                            dut.u_store.g_tracked_narrow.u_tracked_store.u_macro.ce_in};
+  end
 
   always @(posedge clk) begin
     if (scan_en) begin
-      if (dut.u_store.u_channel_store.enable || dut.u_store.u_tracked_store.enable) begin
+      if (|store_requests) begin
         shift_requests++;
       end
-      if (dut.u_store.u_channel_store.u_macro.ce_in !== 1'b0 || dut.u_store.u_tracked_store.u_macro.ce_in !== 1'b0) begin
+      if (macro_enables !== 2'b00) begin
         shift_enables++;
       end
     end
