@@ -41,8 +41,10 @@ package chest_pkg;
   localparam int ACTIVE_HOLD = 512;     // cycles a partition stays enabled
 
   // SCAN
+  // The top's count follows the lanes, so that its chains stay within 2% of
+  // the partitions' (2,187 and 10,045 flops at one lane in first synthesis).
   localparam int TRACKER_CHAINS = 8;
-  localparam int CHEST_CHAINS = 35;
+  localparam int CHEST_CHAINS = (LANES == 2) ? 35 : 37;
   localparam int SCAN_WIDTH = PARTITIONS * TRACKER_CHAINS + CHEST_CHAINS;
 
 endpackage
