@@ -4,6 +4,8 @@
     "rtl/chest_pkg.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_128x128.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sync_bits.sv",
@@ -80,6 +82,7 @@
     "files": [
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_128x64.sv",
       "tb/chest_model.sv",
       "tb/chest_tb.sv"
     ],
@@ -102,6 +105,10 @@
   "spec": "doc/specification.rst",
   "model": "tb/chest_model.sv",
   "macros": [
+    {
+      "name": "fakeram7_128x64",
+      "model": "tb/models/fakeram7_128x64.sv"
+    },
     {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.sv"

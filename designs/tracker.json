@@ -3,6 +3,7 @@
   "files": [
     "rtl/chest_pkg.sv",
     "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
     "rtl/clock_gate.sv",
     "rtl/tracker_state.sv",
     "rtl/tracker_combine.sv",
@@ -31,6 +32,7 @@
     "top": "chest_tb",
     "files": [
       "rtl/sram_256x128.sv",
+      "rtl/sram_128x128.sv",
       "rtl/clock_mux.sv",
       "rtl/sync_bits.sv",
       "rtl/reset_sync.sv",
@@ -43,6 +45,7 @@
       "rtl/chest.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_128x64.sv",
       "tb/chest_model.sv",
       "tb/chest_tb.sv"
     ],
@@ -66,6 +69,10 @@
   "spec": "doc/specification.rst",
   "model": "tb/chest_model.sv",
   "macros": [
+    {
+      "name": "fakeram7_128x64",
+      "model": "tb/models/fakeram7_128x64.sv"
+    },
     {
       "name": "fakeram_256x64",
       "model": "tb/models/fakeram_256x64.sv"

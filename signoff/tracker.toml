@@ -22,3 +22,7 @@ sdc = ["constraints/tracker_capture.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = "tb/models/fakeram_256x64.sv"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = "tb/models/fakeram7_128x64.sv"
