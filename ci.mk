@@ -4,9 +4,9 @@ include tools/equivalence.mk
 CI_DIR = build/ci
 SIGNOFF_RUN = signoff run -j 4
 BENCH_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = bench flow-ci equivalence-tracker early check-floorplan-ci
+CI_STEPS = bench flow-ci equivalence-tracker early check-floorplan-ci bench16
 
-.PHONY: ci bench flow-ci equivalence-tracker early check-floorplan-ci floorplan-check-tracker floorplan-check-chest
+.PHONY: ci bench bench16 flow-ci equivalence-tracker early check-floorplan-ci floorplan-check-tracker floorplan-check-chest
 
 # Runs each target in a make of its own, so they keep their order, and fails
 # at the end if any of them failed.
@@ -32,6 +32,9 @@ ci:
 # TESTBENCH
 bench:
 	$(SIGNOFF_RUN) signoff/chest.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/bench
+
+bench16:
+	$(SIGNOFF_RUN) signoff/chest16.toml --only $(BENCH_CHECKS) --out $(CI_DIR)/bench16
 
 # FLOW TO PLACEMENT
 flow-ci: place-tracker
