@@ -210,6 +210,38 @@ set first_vt [lindex $vts 0]
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$first_vt \
   -endcap_master TAPCELL_ASAP7_75t_$first_vt -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# A macro's half-density strip is cut at any tap column under it, since the
+# placement check fails on fixed cells under a blockage.
+set taps [lmap inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set spans [list [list $x0 $x1]]
+  foreach tap $taps {
+    set tap_box [$tap getBBox]
+    if {[$tap_box yMax] <= $y0 || [$tap_box yMin] >= $y1} continue
+    set tx0 [$tap_box xMin]
+    set tx1 [$tap_box xMax]
+    set spans [concat {*}[lmap span $spans {
+      lassign $span low high
+      expr {$tx1 <= $low || $tx0 >= $high ? [list $span] : [list [list $low $tx0] [list $tx1 $high]]}
+    }]]
+  }
+  if {[llength $spans] == 1} continue
+  set density [$blockage getMaxDensity]
+  odb::dbBlockage_destroy $blockage
+  foreach span $spans {
+    lassign $span low high
+    if {$high - $low > [um 0.5]} {
+      create_blockage -max_density $density -region [list [expr {double($low) / $dbu}] [expr {double($y0) / $dbu}] \
+        [expr {double($high) / $dbu}] [expr {double($y1) / $dbu}]]
+    }
+  }
+}
+
 # POWER
 source flow/pdn.tcl
 
