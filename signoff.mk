@@ -25,11 +25,23 @@ MACRO_MODELS = $(foreach sram,$(SRAMS),--macro-model tb/models/$(sram).sv)
 LEVEL_INPUTS = --tracker-def $(TRACKER_DEF) --chest-def $(CHEST_DEF) \
   --tracker-spef "$(TRACKER_SPEF)" --chest-spef "$(CHEST_SPEF)" --corner $(OWN_CORNER)
 
-.PHONY: own-checks own-scan-shift own-xprop own-power-ratio own-shift-ir own-ir-sum own-summary \
+.PHONY: own-checks own-bump-sources own-scan-shift own-xprop own-power-ratio own-shift-ir own-ir-sum own-summary \
         own-activity own-activity-workload own-activity-idle own-activity-shift own-shift-cases power-views
 .NOTPARALLEL: own-checks
 
-own-checks: own-summary own-xprop own-scan-shift own-power-ratio own-ir-sum own-shift-ir
+own-checks: own-summary own-bump-sources own-xprop own-scan-shift own-power-ratio own-ir-sum own-shift-ir
+
+# BUMP FEED POINTS
+# The top's sign-off configuration must hold the feed points that its
+# floorplan wrote.
+BUMP_SOURCES_CONFIG ?= signoff/$(C).toml
+own-bump-sources:
+	@mkdir -p $(OWN)
+	cp $(BUMP_SOURCES_CONFIG) $(OWN)/bump_sources.toml
+	$(PYTHON) scripts/bump_sources.py $(CHEST_BUMPS) $(OWN)/bump_sources.toml
+	@if cmp -s $(OWN)/bump_sources.toml $(BUMP_SOURCES_CONFIG); then \
+	  echo "PASS bump_sources: $(BUMP_SOURCES_CONFIG) holds the feed points of $(CHEST_BUMPS)"; \
+	else echo "FAIL bump_sources: $(BUMP_SOURCES_CONFIG) differs from the feed points of $(CHEST_BUMPS)"; exit 1; fi
 
 # CELL MODELS
 $(OWN_CELLS): scripts/cell_models.py
