@@ -8,7 +8,7 @@ load_design $build_dir/final.odb $corner $model_sdc_file
 read_spef $build_dir/final.spef
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

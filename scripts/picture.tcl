@@ -2,8 +2,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+foreach sram {fakeram_256x64 fakeram_256x128 fakeram7_128x64} { read_lef $platform/lef/$sram.lef }
 foreach lef [split $::env(PICTURE_LEFS)] { if {$lef ne ""} { read_lef $lef } }
 read_def $::env(PICTURE_DEF)
 
