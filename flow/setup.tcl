@@ -154,6 +154,12 @@ proc write_stage {name} {
 # routing. Each gap takes the threshold voltage of its neighbours.
 proc fill_rows {} {
   global vts
+  # The half-density strips beside the macros have done their work, and fill
+  # stays out of a blockage. Left empty, a strip cuts the n-well of its rows,
+  # and in the 16-carrier partition the rows between the strips had no tap.
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] eq "NULL"} { odb::dbBlockage_destroy $blockage }
+  }
   set fillers {}
   foreach vt $vts { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
   filler_placement $fillers
