@@ -38,6 +38,7 @@ module chest_merge_tb;
     .in_data       (in_data),
     .in_room       (in_room),
     .cfg_enable    (8'hFF),
+    .scan_en       (1'b0),
     .credit_return (credit_return[0]),
     .re_valid      (skew_valid),
     .re_carrier    (skew_carrier),
