@@ -100,9 +100,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco: round $round, buffer at port [$bterm getName]"
   }
 
-  # repair_timing can leave a few hold ends, which get a buffer each at the
-  # pin.
-  foreach pin [expr {$timing_due ? [hold_ends 0] : {}}] {
+  # repair_timing can leave a few hold ends under the margin, which get a
+  # buffer each at the pin. It left two scan_in paths to a partition at
+  # 1 ps in the flow and -0.9 ps at sign-off, though their func setup had
+  # 53 ps (release 1.4's first 32-carrier build).
+  foreach pin [expr {$timing_due ? [hold_ends $eco_hold_margin] : {}}] {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
       -buffer_name eco_hold -net_name eco_hold
   }
