@@ -61,6 +61,12 @@ set m5_strap_clearance 1.0              ;# um, strap edge to halo
 set grid_top M9
 set bump_pitch 50.0
 set bump_size 16.0
+# The array is centred, but for a shift in x by whole mesh pitches that
+# each build's drop solve sets (Helvite-CHEST specification, Bumps and power
+# grid, and The 16-carrier build). At one lane the skew macros' VSS current
+# has one bump in the west column, and three pitches west took the top's
+# worst VSS drop from 14.4 to 11.8 mV at 1.25 times full load (R23).
+set bump_shift [dict get {2 0 1 -3} $lanes]   ;# mesh pitches
 set bump_feed_step 4.0                  ;# um between feed points along a strap
 set mesh_width 1.6                      ;# um, under the deck's 2 um limit
 set mesh_pitch 5.4                      ;# um, one strap of each rail

@@ -113,8 +113,9 @@ pdngen
 
 # BUMPS
 # One array at the bump pitch over the die, one bump to each pitch square
-# that the die holds (rounded), centred. VDD takes the bumps whose row and
-# column add up to an even number, so the rails alternate as a checkerboard.
+# that the die holds (rounded), centred and then moved by the build's shift.
+# VDD takes the bumps whose row and column add up to an even number, so the
+# rails alternate as a checkerboard.
 # A bump feeds each M9 strap of its net whose centre lies under its pad, at
 # points along the strap. The array and the feed points go to two lists.
 if {$grid_top eq "M9"} {
@@ -122,7 +123,7 @@ if {$grid_top eq "M9"} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set columns [expr {int(round($die_width / $bump_pitch))}]
   set rows [expr {int(round($die_height / $bump_pitch))}]
-  set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+  set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2 + $bump_shift * $mesh_pitch}]
   set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
   set half [expr {$bump_size / 2}]
 
