@@ -234,3 +234,13 @@ Runs
      - 0
      - 2,951 / 7,098
      - ``r22_release_1_3.rst``
+   * - R23
+     - tracker16, chest16; tracker, chest (clone of ``b7d07a6``)
+     - make signoff LANES=1 in the working build, all own checks and views passing; the 32-carrier clone through its sign-off runs; drop solves of the moved bump array
+     - +28.4 (tracker16), +44.1 (chest16), +22.3 (flat 16); +27.5 (tracker), +27.7 (chest)
+     - 0
+     - +8.0 (tracker16), +6.7 (chest16); -0.86 (chest, fixed by the ECO)
+     - 0
+     - 0
+     - 2,053 / 5,509; 2,971 / 7,074
+     - ``r23_sixteen_carrier.rst``
