@@ -1,0 +1,401 @@
+Helvite-CHEST releases
+======================
+
+A release of Helvite-CHEST is one commit, built by one ``make signoff``
+from a clean checkout with an empty build folder and the lock folder
+beside it. Every part of that run must pass: SIGNOFF PASS at each level,
+the project's own checks, and the hand-off views with their read-back.
+``signoff run --release`` on the same build then compares the lock and the
+figures that the clean run recorded. From release 1.4 one commit carries
+two products, the 32-carrier build (``LANES`` = 2, levels ``tracker`` and
+``chest``) and the 16-carrier build (``LANES`` = 1, levels ``tracker16``
+and ``chest16``), and each build is signed off on its own.
+
+Figures that rest on the SRAMs' typical-only views (paths through a macro,
+macro power, the partition's views at the top, every drop figure) are
+estimates in every release.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the 16-carrier build from the same sources as the
+32-carrier one. It is the build of commit @@16:release_commit@@. ``make
+signoff`` of that commit gave the 32-carrier figures in run record
+@@32:run@@, and ``make signoff LANES=1`` the 16-carrier figures in run
+record @@16:run@@. The release runs gave @@32:release_runs@@ for the
+32-carrier levels and @@16:release_runs@@ for the 16-carrier levels.
+
+What changed for the 16-carrier build:
+
+- The channel and tracked stores use the wrapper ``sram_128x64`` on one
+  fakeram7_128x64, and each skew buffer uses ``sram_128x128``, two of these
+  macros at one address (low and high 64 bits). The build has 16 macros:
+  two per skew buffer at the top, stacked in the west column, and two in
+  each partition. The units take their wrapper from ``LANES``.
+- The project has its own model of the fakeram7_128x64, written from the
+  macro's view, since the kit's Verilog for it is an empty stub. Every
+  file list names all four wrappers and all three SRAM models, because the
+  simulator elaborates the branches of a generate that are not taken.
+- The number of the top's scan chains follows ``LANES`` in the package:
+  35 at two lanes (a 67-bit scan bus) and 36 at one lane (68 bits). The
+  partition keeps 8 chains in both builds.
+- The flow builds either product from one set of scripts, into
+  ``build/tracker16`` and ``build/chest16`` for the 16-carrier build, and
+  takes its chain counts from the package at the build's lane count.
+- The 16-carrier hand-off views carry the suffix 16 in their file and
+  library names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``).
+- The drop budget of the 16-carrier build is split as 2.0% for the top and
+  0.4% for each partition at workload (design review, D3).
+
+What changed for both builds:
+
+- The offset of the top's M5 straps is computed from the channels between
+  partition columns (Helvite-CHEST specification, Bumps and power grid).
+  For the 32-carrier floorplan it comes out at 1.3 um, the hand-set value
+  of release 1.3, and the 32-carrier synthesis, unit areas, plans,
+  floorplans and bump lists are byte-identical to release 1.3's.
+- The own summary check counts the M5 and M6 straps of each rail in each
+  channel and fails where a channel holds fewer than fit. It passes on
+  release 1.3's layout and fails on R20's, whose hand-set 0.3 um offset
+  left each central channel with one VSS strap of two::
+
+      FAIL straps: u_tracker0-u_tracker1 M6 VSS 1 VDD 1 of 1, u_tracker0-u_tracker2 M5 VSS 1 VDD 2 of 2, u_tracker1-u_tracker3 M5 VSS 1 VDD 2 of 2, u_tracker2-u_tracker3 M6 VSS 1 VDD 1 of 1 (planned: as many as fit with 1.0 um to each 1.08 um halo)
+
+- The sign-off configurations keep the rules that both builds share in a
+  file of rules per level, so each level's configuration holds only its
+  design, files, macros and bump feed points.
+
+The new wrappers and model enter the 32-carrier file lists too, so the
+inputs of the released levels changed. The 32-carrier netlists were
+checked equivalent to release 1.3's (@@32:equivalence@@) and the build was
+signed off again. Where its layout came out unchanged, its figures are
+release 1.3's (R22).
+
+Release 1.3
+-----------
+
+Release 1.3 is the build of commit ``f543ca8``, whose ``make signoff`` from
+a clean checkout gave SIGNOFF PASS at both levels (R22), with the hand-off
+views and their read-back inside the same run. ``signoff run --release``
+on that build gave SIGNOFF PASS at ``tracker`` (28 checks) and at
+``chest`` (30 checks), with the lock and the recorded figures compared.
+The RTL and the testbench are those of release 1.2. The first build of
+release 1.3, commit ``f6faf5a`` (R20), passed sign-off as well but missed
+the aim for the worst shift window (1.42% against 1.4%). R21 traced that
+miss to the central channel's grid, and R22 is release 1.3 built again
+with the grid fixed.
+
+Release 1.3 took back, at their causes, the cells and margins that
+release 1.2 had spent (R18, R19):
+
+- Scan chains are stitched one clock gate at a time. A scan step between
+  two gates' branches is timed with the derate on both, with no pessimism
+  removed, and took a hold cell in nearly every case: 5,642 of the top's
+  hold cells in R17 sat on scan inputs. The top now has 158 such steps
+  instead of 7,612 (specification, Test).
+- Hold is repaired to the margin that sign-off needs. The tree and
+  global-route stages mend only ends that miss, without padding, and the
+  ECO brings ends under 2 ps on extracted wires to 6 ps. The old margins
+  had put hold cells on 5,223 ends at the top that met hold routed without
+  them (specification, Budgets).
+- The clock tree's leaves are built to 48 ps and every buffer of a tree is
+  sized until no pin of its net is over 43 ps on estimated wires. The
+  ring's tree in test modes leads the core's by 50 ps on estimates, and
+  each partition's clock pin is buffered until its registers' mean meets
+  the top's (specification, Clocks and modes).
+- The ECO gives a buffer to any input port whose net meets logic, which a
+  first build of release 1.3 failed at the partition's ``scan_en`` (R20).
+- The top's M5 straps start 1.3 um into the core, so that the central
+  channel holds two straps of each rail. At 0.3 um the VSS strap beside P0
+  fell at the edge of P0's halo and was left out, and the top's worst drop
+  and its shift window peaked where that strap ended, at the channel's
+  north mouth (R21).
+
+.. list-table:: Release 1.3 (R22) against its aims and release 1.2 (R17)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.3 (R22)
+     - release 1.2 (R17)
+   * - hold cells (layout stages)
+     - top under R13's 4,689, partition no more than R17's
+     - top 1,703, partition 319
+     - 8,186 / 1,270
+   * - cells added by the layout stages
+     - none
+     - top 7,395 (37,459 routed from 30,064), partition 1,978 (20,036
+       from 18,058)
+     - 13,594 / 2,842
+   * - the top's standard-cell area
+     - under R17's
+     - 7,098.2 um2
+     - 7,438.6 um2
+   * - setup at func SS, partition, top, flat
+     - at least +20 ps at each level
+     - +27.7, +21.9, +22.0 ps
+     - +31.5, +28.8, +25.1 ps
+   * - hold, partition, top, flat
+     - at least 0
+     - +3.3, +2.3, +3.7 ps
+     - +8.7, +5.2, +4.2 ps
+   * - standard-cell power at workload, TT
+     - no higher than release 1.2 at each level
+     - partition 7.865 mW, top 16.920 mW
+     - 7.868 / 16.925 mW
+   * - standard-cell leakage, TT
+     - no higher than release 1.2
+     - partition 0.02336 mW, top 0.04410 mW
+     - 0.02377 / 0.04449 mW
+   * - static IR, top, at workload
+     - at most 1.6% on each rail
+     - VDD 1.12%, VSS 0.91%
+     - VDD 1.51%, VSS 1.68%
+   * - IR of the hierarchy at 1.25 x full load
+     - at most 2.1%
+     - 1.60% (P3 VDD)
+     - 2.25%
+   * - shift-window IR, every window
+     - at most 1.4%
+     - 1.20% (P3 window), top window 1.02%
+     - 1.66%
+   * - clock-network slew at SS
+     - at most 50 ps
+     - 43.7 ps
+     - 57.7 ps
+   * - adjacent shift edges at the flops
+     - at least 1.75 ns
+     - 1.792 ns (P0 to P1, SS), top to P0 1.814 ns
+     - 1.706 ns
+
+Release 1.3 met the target of no more standard-cell power than release
+1.2 by 0.003 mW in the partition and 0.005 mW at the top. The hold cells
+that it removed drew little at workload (0.13 mW at the top, R18), and
+the sharper clock leaves spent about as much in the clock trees. The grid
+fix of R21 cost the top 0.005 mW and 3.1 ps of setup against R20, as its
+routing went round the moved straps.
+
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit ``9ec2a2d``, whose ``make signoff`` from
+a clean checkout gave SIGNOFF PASS at both levels (R17), with the hand-off
+views and their read-back inside the same run. ``signoff run --release``
+on that build gave SIGNOFF PASS at ``tracker`` (28 checks) and at
+``chest`` (30 checks). The testbench is the one that signed off release
+1.1.
+
+Release 1.2 cut the standard-cell power by about 10.5% at both levels
+against release 1.1 (partition 8.797 to 7.868 mW, top 18.911 to
+16.925 mW at workload and TT), and the whole block from 110.56 to
+81.85 mW. The power was recovered at its causes, each measured by
+sign-off's power check on a routed layout:
+
+- Synthesis gives one clock gate to up to 128 bits of an enable. Gates of
+  13 to 15 bits had put 699 gates on the top's ungated tree (R14, R15).
+- The pipeline's data registers load only when their stage holds an RE,
+  so synthesis gates them in empty slots (specification, Pipeline).
+- Each SRAM is clocked through a gate on its chip enable, since the
+  macros' views charge clock energy on every edge (specification,
+  Memories). This cut the macro power, not the standard-cell power.
+- The ECO stage ends with a recovery pass that moves logic cells with
+  setup slack one threshold up, and hold repair may use the kit's delay
+  cells (R15).
+
+The saving lies only about 0.5 points under the target of 10% below
+release 1.1 at both levels (R16, R17). Most of it is in the clock: gates
+of up to 128 bits, the stage enables and the SRAM gates. The hold repair
+of release 1.2 put 8,186 cells at the top, most of them on scan steps,
+which release 1.3 took back.
+
+Release 1.1
+-----------
+
+Release 1.1 is the build of commit ``656fb67``, whose ``make signoff`` from
+a clean checkout passed in every part (R13). ``signoff run --release`` on
+that build gave SIGNOFF PASS at ``tracker`` (28 checks) and at ``chest``
+(30 checks). It changed these against release 1.0:
+
+- Each update lane of the partition has its own decision-level registers,
+  since a select shared by both lanes set the partition's worst setup
+  path (R11). The partition's setup at func SS rose from +14.0 to
+  +46.0 ps.
+- Placement, the repair after the clock tree and the routing repairs time
+  the func, shift and capture modes, with the flow constraints kept as a
+  fourth mode (R12). Hold between the staggered scan clocks is therefore
+  repaired in the layout stages, and the top's ECO added no cell, where
+  it had added 428 (R08).
+- ``scan_en`` is timed in both test modes, in a window 8.2 to 8.9 ns after
+  the mean arrival of ``scan_clk_top``, with a multicycle path of 2 to the
+  partitions' clocks (specification, Scan enable timing). Shift is timed
+  with ``scan_en`` switching, as capture is.
+- The top has Liberty views of its own for shift and capture, and the
+  read-back times them in a chip-level wrapper against the top's own STA.
+
+.. list-table:: Release 1.0 (R10) against release 1.1 (R13)
+   :header-rows: 1
+
+   * - figure
+     - R10
+     - R13
+   * - setup / hold, partition (sign-off)
+     - +14.0 / +7.3 ps
+     - +46.0 / +9.4 ps
+   * - setup / hold, top (sign-off)
+     - +77.5 / +6.4 ps
+     - +64.0 / +6.3 ps
+   * - setup / hold, flat
+     - +8.1 / +7.7 ps
+     - +41.0 / +3.9 ps
+   * - drop at workload, top VDD / VSS
+     - 1.62 / 1.35%
+     - 1.61 / 1.35%
+   * - drop at workload, partition VDD / VSS
+     - 0.18 / 0.23%
+     - 0.32 / 0.30%
+   * - drop of the hierarchy at 1.25 times full load
+     - 1.87%
+     - 2.04%
+   * - worst shift window
+     - 1.20%
+     - 1.22%
+   * - workload power (TT)
+     - 110.99 mW
+     - 110.56 mW
+   * - die
+     - 62,798 um2
+     - 62,840 um2
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit ``6fad7db``, the first ``make signoff``
+from a clean checkout (R10). It gave SIGNOFF PASS at both levels, and the
+release runs on the same build gave SIGNOFF PASS at ``tracker`` (28
+checks) and ``chest`` (30 checks). It holds the single bump array of
+6 x 4 bumps (R07) and the clock structure of R08, and its shift-window
+power comes from gate-level shift runs (R09).
+
+The hand-off views failed in that run with every file missing, because
+the views and their read-back ran side by side as two goals of one make.
+Commit ``3327ab2`` runs them one after the other, and the views and their
+read-back then passed on the same build, since the fix touches no build
+input.
+
+Known weaknesses
+----------------
+
+These are the weaknesses that we know of. The first group is new with
+release 1.4.
+
+- The 16-carrier hand-off views are named apart in their files and
+  libraries, but their cells keep the module names ``chest`` and
+  ``tracker``. A chip that holds both products would load two cells of
+  each name, so its netlists, abstracts and Liberty views could not be
+  read together without renaming.
+- At one lane each skew buffer is two macros stacked in the west column,
+  the first by instance name on top and 4 um (two halos) apart, so the
+  column holds eight macros. The planned 5 x 3 bump array puts one VSS
+  bump under that column (design review, D3), and the stack's drop and its
+  routing to the array are unmeasured until the first 16-carrier layout.
+- The 16-carrier build has no die goal in its configuration until its
+  first floorplan (design review, D4), and its grid pitch and bump phase
+  are still those of the 32-carrier build until they are derived from its
+  own power (specification, The 16-carrier build).
+- The project's model of the fakeram7_128x64 is written from the macro's
+  view, because the kit's Verilog for it is an empty stub. The bench at one
+  lane therefore checks the design against our reading of the macro, not
+  against a model from its maker.
+- The 32-carrier file lists name the 128-word wrappers and their model,
+  which that build does not use, because the simulator elaborates the
+  branches of a generate that are not taken.
+- The offset of the top's M5 straps is computed, but the M6 straps keep a
+  fixed offset of 0.513 um. The strap check counts the M6 straps in the
+  channels between partition rows and fails a short channel, but the flow
+  does not move them.
+- The strap check counts a strap only where it runs along at least 90% of
+  the channel, and it takes the halo and clearance from the flow's
+  settings. It looks at the channels between partitions only, so a strap
+  that the grid generator drops elsewhere at a halo's edge is still found
+  only by the drop checks. The generator gives no warning that the flow
+  reads.
+- ``make ci`` builds and checks the 32-carrier levels only. The 16-carrier
+  build is checked by its own ``make signoff LANES=1``.
+
+The weaknesses carried from earlier releases:
+
+- Hold margins are thinner than in release 1.2, because the layout stages
+  no longer pad hold and the ECO aims only 6 ps past its 2 ps margin:
+  +2.3 ps at the top in shift at FF (from ``scan_in[25]`` into partition
+  3, the boundary that the specification names as the hardest hold in
+  shift), +3.3 ps in the partition (from ``est_data[119]``) and +3.7 ps
+  flat in shift at FF, each on top of the 8 ps hold uncertainty (R22).
+- In R10 and before, sign-off's STA timed no flop behind a clock gate in
+  shift, because ``scan_en`` held at 1 by case analysis makes STA drop the
+  rising arc of the kit's clock gate. Shift is now timed with ``scan_en``
+  switching, which also times the functional paths on the scan clocks
+  (more than shift needs). A chip's STA of shift must do the same
+  (integration notes, Scan enable).
+- The multicycle path of 2 from ``scan_en`` to the partitions' scan clocks
+  is argued in the specification (Scan enable timing) and checked by
+  timing against the window, not by a testbench assertion. The window is
+  counted from the top's mean clock arrival, so its place at the pins
+  moves with the layout (about 0.44 to 1.31 ns after ``scan_clk_part3`` in
+  R12).
+- The flow keeps its own constraints as a fourth mode in the layout
+  stages, because ``test_mode`` is constant in every sign-off mode and its
+  nets would otherwise get no slew repair.
+- The partition's worst setup path of R10 was a select shared by both
+  update lanes (R11). The stage-0 operand selects and the slicer levels
+  still fan out to both lanes' products, and part of the gain of R11 is
+  placement, not the fix.
+- Every figure through an SRAM, the macros' power and every drop figure
+  rest on the SRAMs' typical-only views and are estimates.
+- The shift-window power comes from an alternating fill and three random
+  fills, which do not prove a worst case, and the propagated figure is no
+  bound in the top's window (R09). The SRAM views give power on the
+  falling clock edge too, which may overstate the quiet windows.
+- Mutants that no port shows are argued in the testbench notes rather
+  than caught: the second-half register of the skew buffer that always
+  loads, the partition's clock gate held open, the channel store held
+  enabled, the tracked store written on prefetch and, since release 1.2,
+  the partition's LLR output register loading in empty cycles. The
+  partition's unit bench could catch the last one, but it is not one of
+  the benches that the mutant check runs.
+- The SRAM clock gates remove 5.0 mW of macro power from each partition
+  because the macros' Liberty charges clock energy on every edge whatever
+  the chip enable. A real memory may draw less when idle, so that saving
+  is an estimate like every other macro figure. Behind its gate a memory
+  holds its last read word in idle cycles, where the model drives X. The
+  design reads a memory only in the cycle after a read.
+- Detailed routing can cost the top much of its setup (26.8 to 16.5 ps in
+  one candidate of R19), so the top's ECO repairs setup to 27 ps, which
+  added 155 cells in R22, and the power recovery keeps what the ECO left.
+  Sign-off read the top at +21.9 ps, 1.9 ps above the target. The
+  recovery moves only logic cells by threshold, never by size, so a
+  smaller drive is not tried. The partition recovers down to 22 ps in the
+  flow, which sign-off read as +27.7 ps.
+- The layout's clock steps were reviewed (design review, C1 to C5): the
+  partition match and the ring's match stop at a cap of buffers with only
+  a printed line, the ring's buffers go where the walk from its first
+  register reaches, and the tree's buffers are sized in at most four
+  passes. None of these acted in R20 or R22, and the own checks measure
+  their results.
+- Scan chains cut from the middle of a band end up to about 150 um from
+  the scan ports, whose paths sign-off and the flat check time.
+- The estimate registers and the buffers that drive the estimate bus into
+  all four partitions still crowd the north mouth of the central channel
+  (R18). With the channel's second VSS strap in place (R21) the drop there
+  is no longer the top's worst, but the cells were not spread.
+- The SRAM gates take ``scan_en`` as their test enable, as every gate
+  does, so in shift the macros are still clocked with their chip enables
+  low (design review, P1). No test sees the new enables, beyond the
+  survivor argued in the testbench notes (P2).
+- The top's LLR output registers load on their valid, but synthesis left
+  their enables as multiplexers, so they are clocked in every cycle
+  (0.70 mW, R17). Releases 1.3 and 1.4 left them so.
+- The three SPEF views of a level are one extraction, since the kit has
+  one set of extraction rules. The test-mode Liberty views carry no OCV
+  derate in their clock-to-output arcs, and their port budgets refer to
+  pins inside the block, which a chip's STA must give as numbers
+  (integration notes, Views).
