@@ -398,3 +398,81 @@ port budgets and hold without padding, which held, and found these cases.
      - minor
      - Corrected, with the figures of R20.
      - specification, Scan enable timing
+
+Fifth table: the 16-carrier build of release 1.4
+------------------------------------------------
+
+The plan for a second product from the same sources, the 16-carrier build
+at one lane, was reviewed before its first synthesis, and these cases were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The one-lane stores need the fakeram7_128x64, whose Verilog in the
+       kit is an empty stub, so nothing can simulate them. The 32-carrier
+       file lists must name the new wrappers and model too, because the
+       simulator elaborates the branches of a generate that are not taken,
+       so the inputs of the released levels change.
+     - serious
+     - A model of our own, written from the macro's view, named in every
+       file list with all four wrappers. The 32-carrier netlists are
+       checked equivalent to release 1.3's, and the build is signed off
+       again.
+     - the bench at one lane, the equivalence check against release 1.3
+       (@@32:equivalence@@), ``make signoff`` of both builds from one
+       commit (run records @@32:run@@ and @@16:run@@)
+   * - D2
+     - With the chain counts fixed in the package, the top's chains at one
+       lane would lie 5.5% from the partitions', over the 5% rule.
+     - serious
+     - The counts follow ``LANES`` in the package (the top 35 chains at two
+       lanes, 36 at one), and the flow reads them from the package.
+     - the chains check of both builds (run records @@32:run@@ and
+       @@16:run@@)
+   * - D3
+     - The smaller die carries 5 x 3 bumps, with one VSS bump in the west
+       column under eight macros, about 18.4 mA a VSS bump at 1.25 times
+       full load against the 16.5 mA that the 32-carrier mesh was sized
+       for, so the 32-carrier split of the drop does not hold.
+     - serious
+     - The drop is split as 2.0% for the top and 0.4% for each partition
+       at workload, and the grid pitch and bump phase are derived from
+       this build's power before its floorplan is frozen.
+     - sign-off's drop check at both levels, the own hierarchy and
+       shift-window checks (run record @@16:run@@)
+   * - D4
+     - The 16-carrier limits hold no die goal, so sign-off would not hold
+       the die to the size that the specification derives for it.
+     - moderate
+     - The derived outline, within 2%, becomes a goal in the 16-carrier
+       top's sign-off configuration at the first floorplan.
+     - the floorplan check of both builds (run record
+       @@16:floorplan_run@@)
+   * - D5
+     - The hand-off views of both builds would carry the same file and
+       library names, so one product's views could overwrite or be taken
+       for the other's.
+     - moderate
+     - The 16-carrier views carry the suffix 16 in their file and library
+       names. Their cells keep the module names (Helvite-CHEST releases,
+       Known weaknesses).
+     - the views read-back of both builds (run records @@32:run@@ and
+       @@16:run@@)
+   * - D6
+     - The hand-set offset of the top's M5 straps holds only for the
+       floorplan that it was worked out for, and a new floorplan can lose a
+       strap at a halo's edge without a message.
+     - moderate
+     - The offset is computed from the channels, and a check counts the
+       straps of each rail in each channel.
+     - the strap check, seen to fail on R20's layout at the old offset of
+       0.3 um and to pass on R22's, on both builds (run records
+       @@32:run@@ and @@16:run@@)
