@@ -17,6 +17,14 @@ The block is built in ASAP7 at 983.04 MHz (1017.25 ps) at the SS corner
 each and a top (``chest``) that holds the shared logic. Ports, registers and
 the ordering rules are in the interface document (*Helvite-CHEST interface*).
 
+The same sources give a second product. Built with one antenna lane
+(``LANES`` = 1) the block serves 16 carriers, four to a partition, as the
+levels ``tracker16`` and ``chest16``, whose modules are ``tracker`` and
+``chest`` as in the 32-carrier build. The 16-carrier build keeps the
+clocks, modes, port budgets and layers of the 32-carrier one. Where its
+memories, chains and budgets differ, the sections below give both, and its
+size, floorplan and grid are derived in The 16-carrier build.
+
 Carriers and resource elements
 ------------------------------
 
@@ -24,8 +32,8 @@ Carriers and resource elements
   9 PRBs (108 subcarriers) a group. A symbol has 31 groups, and group 30 has
   3 PRBs (36 subcarriers). Subcarrier ``s`` is in group ``floor(s / 108)``.
 - Lane ``p`` of the sample input carries the carriers of partition ``p``.
-  The carrier index of a lane is 0 to 7 and the global carrier number is
-  ``8p + c``.
+  The carrier index of a lane is 0 to 7 (0 to 3 at one lane) and the global
+  carrier number is ``8p + c``.
 - An RE holds two antennas of 12-bit I and Q samples. It travels through
   the block with a 16-bit tag made of its 4-bit symbol number and its
   12-bit subcarrier index.
@@ -35,13 +43,18 @@ Carriers and resource elements
   0.8 RE a cycle. Full load is 0.7465 RE a cycle per partition (eight
   carriers of 3276 REs at 28,000 symbols a second), or 2.986 RE a cycle for
   the block.
+- At one lane the read side gives each of carriers 0 to 3 one two-cycle
+  slot in ten cycles (slot 4 empty), so a partition takes at most 0.4 RE a
+  cycle. Full load is then 0.3733 RE a cycle per partition, or 1.493 RE a
+  cycle for the block.
 
 Data flow
 ---------
 
 Samples enter on the west edge, one lane per partition. The top's skew
 buffer for lane ``p`` keeps one FIFO per carrier in a 256x128 SRAM
-(carrier ``c`` owns words ``32c`` to ``32c+31``). Two REs of a carrier form
+(carrier ``c`` owns words ``32c`` to ``32c+31``), or in a 128x128 SRAM at
+one lane. Two REs of a carrier form
 one 128-bit word, the first RE in the low half. Because the macro has no
 write mask, a pairing register per carrier holds the first RE of a word,
 and a write queue of four words lets reads take the SRAM first.
@@ -242,29 +255,63 @@ Memories
    :header-rows: 1
 
    * - store
+     - build
      - wrapper
-     - macro
+     - macros
      - count
      - address
      - accesses
    * - skew buffer
+     - 32 carriers
      - ``sram_256x128``
-     - fakeram_256x128
+     - one fakeram_256x128
      - 4, top
      - carrier x 32 + word
      - writes up to 0.5 a cycle, reads up to 0.4
+   * - skew buffer
+     - 16 carriers
+     - ``sram_128x128``
+     - two fakeram7_128x64 at one address, low and high 64 bits
+     - 4, top (8 macros)
+     - carrier x 32 + word
+     - writes up to 0.5 a cycle, reads up to 0.2
    * - channel store
+     - 32 carriers
      - ``sram_256x64``
-     - fakeram_256x64
+     - one fakeram_256x64
+     - 1 per partition
+     - carrier x 32 + group
+     - estimate writes, copy reads
+   * - channel store
+     - 16 carriers
+     - ``sram_128x64``
+     - one fakeram7_128x64
      - 1 per partition
      - carrier x 32 + group
      - estimate writes, copy reads
    * - tracked store
+     - 32 carriers
      - ``sram_256x64``
-     - fakeram_256x64
+     - one fakeram_256x64
      - 1 per partition
      - carrier x 32 + group
      - prefetches, write-backs, copy writes
+   * - tracked store
+     - 16 carriers
+     - ``sram_128x64``
+     - one fakeram7_128x64
+     - 1 per partition
+     - carrier x 32 + group
+     - prefetches, write-backs, copy writes
+
+The 32-carrier build has 12 macros and the 16-carrier build 16: eight at
+the top, two for each skew buffer, and two in each partition. The
+fakeram7_128x64 is 16.72 x 21.6 um with 7 address bits. The units take
+their wrapper from ``LANES`` in a generate branch. Every file list names
+all four wrappers and all three SRAM models, in both builds, because the
+simulator elaborates the branches that are not taken. The kit's Verilog
+for the fakeram7_128x64 is an empty stub, so the project has its own
+model of it, written from the macro's view.
 
 Every macro is single-port with a 218 ps clock-to-output and a typical-only
 Liberty view. No store is read and written in one cycle. Timing through
@@ -272,7 +319,8 @@ the macros carries a 10% derate, and figures that rest on their views are
 estimates.
 
 Each macro is clocked through a clock gate in its wrapper, enabled by the
-macro's chip enable. The macros' views charge their clock energy on every
+macro's chip enable, and the two macros of a ``sram_128x128`` have a gate
+each. The macros' views charge their clock energy on every
 edge whether or not the chip enable is set, and the stores are idle in most
 cycles. Between accesses the read data holds the last word read. Every
 store uses its read data only in the cycle after a read. In the skew
@@ -295,37 +343,50 @@ in each skew buffer. One lane gives 72,000 cells in all, so two lanes stay
 nearest to the planned 118,000 instances as well as being the only build
 that carries 32 carriers.
 
-.. list-table:: Cells, planned and measured (R22)
+.. list-table:: Cells, planned and measured
    :header-rows: 1
 
    * - level
      - planned
-     - after synthesis
-     - routed
+     - 32 carriers, after synthesis (R22)
+     - 32 carriers, routed (R22)
+     - 16 carriers, after synthesis (@@16:first_synth_run@@)
+     - 16 carriers, routed (@@16:run@@)
    * - partition (each)
      - 26,000
      - 18,058
      - 20,036
+     - @@16:synth_cells_partition@@
+     - @@16:routed_cells_partition@@
    * - top, own logic
      - 14,000
      - 30,064
      - 37,459
+     - @@16:synth_cells_top@@
+     - @@16:routed_cells_top@@
    * - all levels
      - 118,000
      - 102,296
      - 117,603
+     - @@16:synth_cells_all@@
+     - @@16:routed_cells_all@@
 
-The sign-off limit on each level's cells is twice its planned size.
+The sign-off limit on each level's cells is twice its planned size in the
+32-carrier build. The 16-carrier limits are 25,000 cells for the partition
+and 46,000 for the top.
 
 Floorplan
 ---------
 
-The die holds the synthesized cells of all levels and the twelve macros at
-a starting utilization of 54%, as a rectangle of 1.6:1. Each unit of the
+The die holds the synthesized cells of all levels and the macros of its
+build (12 at two lanes, 16 at one) at a starting utilization of 54%, as a
+rectangle of 1.6:1. Each unit of the
 top is given a strip round the partition array, sized at the same 54%:
 
 - a west column for the four skew buffers, their macros stacked two high
-  and mirrored so that their pins face the array, and the sample pins,
+  and mirrored so that their pins face the array, and the sample pins (at
+  one lane each skew buffer's two macros are stacked in its place, the
+  first by name on top, two halos apart),
 - an east column for the LLR merge and the LLR pins,
 - a north strip for the estimate distribution and the estimate pins,
 - a south strip for the ring, the step map, the clocking and the test
@@ -335,7 +396,7 @@ Strips are at least 12 um wide. The partitions take the rest of the die,
 in a 2x2 array with 10 um channels and a 4 um gap to the strips, all in
 R0: P0 north-west, P1 south-west, P2 north-east and P3 south-east. The
 plan solves for the die so that each partition also gets its cells and two
-macros at 54%. The figures of the current synthesis are:
+macros at 54%. The figures of the current 32-carrier synthesis are:
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +415,9 @@ macros at 54%. The figures of the current synthesis are:
 A partition takes REs on its west edge, estimates on its north edge and
 returns LLRs on its east edge. Its clock pin sits in the middle of its
 south edge, beside the configuration and test pins. Its two macros sit
-against its west edge, pins facing the logic. The east partitions' REs and
+along its north edge, the channel store west of three tenths of its width
+and the tracked store east of seven tenths, pins facing each other across
+the copy and prefetch logic. The east partitions' REs and
 the west partitions' LLRs cross the central channel, and each lane has one
 register stage on the RE path and one on the LLR path in the top.
 
@@ -366,8 +429,8 @@ Bumps and power grid
 
 The block is fed from one bump array at 50 um pitch. The floorplan places
 one bump in each 50 um square that the die holds, rounded, so the
-316.3 x 197.6 um die carries 6 x 4 bumps, centred, with the first at
-(33.2, 23.8) um and nearest centres 50 um apart. VDD and VSS alternate as a
+32-carrier die of 316.3 x 197.6 um carries 6 x 4 bumps, centred, with the
+first at (33.2, 23.8) um and nearest centres 50 um apart. VDD and VSS alternate as a
 checkerboard (VDD where row plus column is even), so each rail has 12 bumps
 and neither loses a row. Same-rail bumps then sit 70.7 um apart on the
 diagonal, and each serves about 5,000 um2 of the die. The pads are 16 um
@@ -377,7 +440,8 @@ under its pad. The floorplan check fails on any two bumps closer than the
 pitch, on neighbours of one rail and on a feed point under no pad of its
 net.
 
-We size the grid from the current that it carries. The workload power is
+We size the grid from the current that it carries. The figures here are
+those of the 32-carrier build. The workload power is
 111.1 mW at TT (run record R07), so one rail carries 159 mA at workload and
 198 mA at 1.25 times that. Each bump carries 16.5 mA at 1.25 times full
 load on average, and up to about 19 mA where it serves a die corner. Each
@@ -437,15 +501,28 @@ shift bound this drops 0.1 mV.
 Below M7 the top's cells are fed by M5 and M6 straps at a 5.4 um pitch,
 one VDD and one VSS strap side by side in each pitch. Where the
 partitions cut the M6 straps, short M6 stubs in the channels tie the M5
-straps to M7. The
-M5 straps start 1.3 um into the core. The central channel between the
-partition columns is 10 um wide, 7.86 um of it outside the partitions'
-halos, and this offset puts two straps of each rail in it with at least
-1 um to each halo. At an offset of 0.3 um the VSS strap beside P0 fell at
-the edge of P0's halo and the grid left it out, so the channel's VSS ran
-on one strap, and the top's worst drop at workload and in the top's
-shift window sat at the channel's north mouth (run record R21). The
-partitions keep their own straps at a 2.7 um pitch.
+straps to M7. The partitions keep their own straps at a 2.7 um pitch.
+
+The offset of the top's M5 straps from the core's west edge is computed
+from where the channels lie. For each channel between two partition
+columns, the flow counts the straps of each rail that lie inside it with
+at least 1 um from each strap's edge to each partition's halo (1.08 um).
+The offset is the least one, in steps of 0.1 um over one pitch, that gives
+every such channel as many straps of each rail as any offset gives it.
+In the 32-carrier floorplan the central channel is 10 um wide, 7.86 um of
+it outside the halos, and the rule gives 1.3 um, which puts two straps of
+each rail in it. The M6 straps keep a fixed offset of 0.513 um.
+
+The own summary check counts the M5 straps of each rail in each channel
+between partition columns and the M6 straps in each channel between
+partition rows. It fails where a channel holds fewer straps of a rail
+than fit with 1 um to each halo. The offset was set by hand up to release
+1.3. At 0.3 um the VSS strap beside P0 fell at the edge of P0's halo and
+the grid left it out, so the channel's VSS ran on one strap, and the
+top's worst drop at workload and in the top's shift window sat at the
+channel's north mouth (run record R21). On that layout the check gives::
+
+    FAIL straps: u_tracker0-u_tracker1 M6 VSS 1 VDD 1 of 1, u_tracker0-u_tracker2 M5 VSS 1 VDD 2 of 2, u_tracker1-u_tracker3 M5 VSS 1 VDD 2 of 2, u_tracker2-u_tracker3 M6 VSS 1 VDD 1 of 1 (planned: as many as fit with 1.0 um to each 1.08 um halo)
 
 Clocks and modes
 ----------------
@@ -596,6 +673,12 @@ ports are declared in its RTL (outputs tied low until stitching), and the
 top's ``scan_in`` and ``scan_out`` buses carry the partitions' chains and
 its own. No chain ends on a synchronizer's first stage.
 
+The package sets the chain counts, and the flow reads them from it at the
+build's lane count. Each partition has 8 chains in both builds. The top
+has 35 chains at two lanes and 36 at one, so the scan bus is 67 bits wide
+in the 32-carrier build and 68 bits in the 16-carrier build. With the top
+held at 35 chains, the one-lane chains would lie 5.5% apart.
+
 Chains are stitched gate by gate. A step from one clock gate's flops to
 another's is timed over two branches of the tree that part near its root,
 and the 5% derates on those branches ate most of the step's hold margin,
@@ -610,8 +693,8 @@ and sign-off and the flat check time those port paths. The ring's flops follow t
 pass nearest to them, so that no scan port meets them.
 
 Each SRAM wrapper holds its macro's chip enable low while ``scan_en`` is
-high. The enables follow functional flops, so without this any of the
-twelve macros could read or write in every shift cycle (2.0 mW of a
+high. The enables follow functional flops, so without this any macro
+could read or write in every shift cycle (2.0 mW of a
 partition's shift window in run record R05). In capture the macros work as
 in function.
 
@@ -708,11 +791,102 @@ Budgets
   the difference of mean insertion delays.
 - Static IR drop at most 3% per rail at 1.25 times the sustained full-load
   power with 2.0 mW per SRAM macro. Drop is linear in current, so at
-  workload power the hierarchy may drop 2.4%. The top gets 1.8% and each
-  partition 0.6%. The same 3% holds in each 2 ns shift window, at the
+  workload power the hierarchy may drop 2.4%. In the 32-carrier build the
+  top gets 1.8% and each partition 0.6%. In the 16-carrier build the top
+  gets 2.0% and each partition 0.4% (The 16-carrier build). The same 3%
+  holds in each 2 ns shift window, at the
   energy switched in that window over its length, measured flat.
 - Idle standard-cell power (clock running, no samples or estimates) at
   most 15% of full-load standard-cell power, from the routed netlists.
 - Throughput: the sustained workload prints ``FIGURE re_per_kcycle N``, the
   REs leaving the LLR port per 1000 core cycles from the first to the last
-  output, which must reach 2980.
+  output, which must reach 2980, or 1490 in the 16-carrier build.
+
+The 16-carrier build
+--------------------
+
+The 16-carrier build is the block built with ``CHEST_LANES`` = 1. Its
+levels are ``tracker16`` and ``chest16``, and their modules keep the names
+``tracker`` and ``chest``. It keeps the clocks, modes, port budgets,
+uncertainties and routing layers of the 32-carrier build, and each port
+keeps its width except ``scan_in`` and ``scan_out`` (Test). Its sign-off
+limits differ in these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 32 carriers
+     - 16 carriers
+   * - macros
+     - 12 (fakeram_256x128, fakeram_256x64)
+     - 16 (fakeram7_128x64)
+   * - power charged to each macro
+     - 2.0 mW
+     - 2.0 mW
+   * - cells, partition and top
+     - 52,000 and 28,000
+     - 25,000 and 46,000
+   * - drop at workload, partition and top
+     - 0.6% and 1.8%
+     - 0.4% and 2.0%
+   * - throughput
+     - 2980 REs per 1000 cycles
+     - 1490 REs per 1000 cycles
+   * - scan chains, partition and top
+     - 8 and 35
+     - 8 and 36
+
+Its size, floorplan and grid are derived from its own synthesis and power,
+in the same way as the 32-carrier figures, before its floorplan is frozen.
+
+Size and outline. The first synthesis of the 16-carrier build (run record
+@@16:first_synth_run@@) gives @@16:synth_cells_partition@@ cells for a
+partition and @@16:synth_cells_top@@ for the top's own logic. The die
+holds the cells of all levels and the 16 macros at a starting utilization
+of 54%, as a rectangle of 1.6:1, which gives @@16:die@@ um
+(@@16:die_area@@ um2). The top's units take their strips as in Floorplan,
+at least 12 um wide, and the partitions take what is left, in the same
+2x2 array with 10 um channels and a 4 um gap to the strips. Each partition
+must then hold its cells and its two macros at 54% too, which gives
+@@16:partition@@ um for a partition and @@16:west_column@@ um for the west
+column. At the first floorplan the derived outline becomes the die goal of
+the 16-carrier top's sign-off configuration, within 2%
+(@@16:die_goal@@ um2).
+
+Skew macros. Each skew buffer holds two macros at one address, the low
+64 bits of each word in one and the high 64 bits in the other. The two are
+stacked in the buffer's place in the west column, two halos apart, with
+their pins facing the array, so the column holds eight macros.
+
+Bumps. The floorplan places the bumps by the rule of Bumps and power grid,
+one bump in each 50 um square that the die holds, rounded. At 1.6:1 this
+gives 5 x 3 bumps for a die of 31,640 to 47,265 um2, which is the
+planned array. As a checkerboard, one rail has 8 bumps and the other 7. With VDD
+where row plus column is even, as in the 32-carrier build, the west column
+holds one VSS bump under its eight macros. The first bump is at
+@@16:first_bump@@ um, and the rail that takes the even squares (the bump
+phase) is @@16:bump_phase@@.
+
+Drop split. The 32-carrier mesh was sized for 16.5 mA a bump at 1.25
+times full load. On the smaller die a VSS bump carries about 18.4 mA at
+1.25 times full load, and the current of the eight skew macros meets one
+VSS bump in the west column, so the 32-carrier split does not hold. The
+partitions of the 32-carrier build dropped at most 0.15% against their
+0.6% (run record R22), and a partition of the 16-carrier build serves
+half the carriers. The drop at workload is therefore split as 2.0% for the
+top and 0.4% for each partition, which keeps the hierarchy at 2.4% at
+workload and 3% at 1.25 times full load. The top's share at 1.25 times
+full load is 2.5% (17.5 mV of 0.7 V).
+
+Grid. The grid pitch and the bump phase are derived from this build's
+power before its floorplan is frozen. The workload power is
+@@16:workload_power@@ mW at TT (run record @@16:power_run@@), which gives
+@@16:bump_current@@ mA on the most loaded bump at 1.25 times full load.
+The mesh split of Bumps and power grid then gives M8 and M9 straps at a
+pitch of @@16:grid_pitch@@ um. The M5 offset follows from the channels by
+the rule of Bumps and power grid (@@16:m5_offset@@ um).
+
+Views. The 16-carrier hand-off views carry the suffix 16 in their file and
+library names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``),
+and their cells keep the names ``tracker`` and ``chest``.
