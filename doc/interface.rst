@@ -7,6 +7,12 @@ resets are in the specification (*Helvite-CHEST specification*). Every
 port is synchronous to ``clk`` unless listed otherwise, and a transfer
 takes place on a rising edge where valid and ready are both high.
 
+Both products have these ports. The 16-carrier build (``LANES`` = 1,
+levels ``chest16`` and ``tracker16``) keeps every port width of the
+32-carrier build except ``scan_in`` and ``scan_out`` of the top, and it
+serves carriers 0 to 3 of each partition only. Where a port or register
+behaves differently at one lane, its row says so.
+
 Top ports
 ---------
 
@@ -37,7 +43,8 @@ Top ports
    * - ``smp_carrier``
      - in
      - 12
-     - carrier of lane ``p`` in bits ``3p+2..3p`` (0 to 7)
+     - carrier of lane ``p`` in bits ``3p+2..3p`` (0 to 7, or 0 to 3 at one
+       lane)
    * - ``smp_first``
      - in
      - 4
@@ -54,7 +61,8 @@ block counts the subcarrier index from the first-RE flag. A beat with
 buffer takes one RE a cycle on its lane but issues at most 0.8 RE a cycle,
 so carriers that arrive back to back at one RE a cycle lower ``smp_ready``
 for part of each symbol. Lanes with ``smp_lane_valid`` low are ignored,
-as are REs of carriers that are not admitted (see the specification).
+as are REs of carriers that are not admitted (see the specification) and,
+at one lane, REs of carriers 4 to 7.
 After a core reset, ``smp_ready`` and ``dmrs_ready`` stay low until a beat
 is offered on either port or an apply is pending.
 
@@ -84,7 +92,8 @@ is offered on either port or an apply is pending.
    * - ``dmrs_carrier``
      - in
      - 3
-     - carrier within the partition
+     - carrier within the partition; at one lane a beat for carriers 4 to 7
+       is taken and dropped
    * - ``dmrs_pair``
      - in
      - 4
@@ -182,9 +191,9 @@ lowers ``smp_ready`` once the skew buffers fill. No LLR is lost.
        specification, Scan enable timing)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``4 x TRACKER_CHAINS + CHEST_CHAINS``
-     - scan chains, partition ``p`` on bits ``p x TRACKER_CHAINS`` onwards,
-       the top's own chains last
+     - ``4 x TRACKER_CHAINS + CHEST_CHAINS``: 67 at two lanes, 68 at one
+     - scan chains, partition ``p`` on bits ``8p`` to ``8p+7``, the top's
+       own chains last (bits 32 to 66, or 32 to 67 at one lane)
 
 Register ring
 -------------
@@ -227,7 +236,8 @@ unlisted addresses do nothing, and reads of unlisted addresses return 0.
      - ``CARRIER_ENABLE0`` to ``3``
      - rw
      - 0
-     - bit ``c`` enables carrier ``c`` of partition ``p`` (address 4+p)
+     - bit ``c`` enables carrier ``c`` of partition ``p`` (address 4+p); at
+       one lane bits 3..0 only, and bits 7..4 read 0
    * - 0x08
      - ``STATUS``
      - r
@@ -242,7 +252,9 @@ unlisted addresses do nothing, and reads of unlisted addresses return 0.
      - ``DOPPLER0`` to ``31``
      - rw
      - 0
-     - Doppler estimate of carrier ``8p + c``, unsigned, 20 Hz a step
+     - Doppler estimate of carrier ``8p + c``, unsigned, 20 Hz a step; at
+       one lane only carriers ``c`` = 0 to 3 are held, and the others are
+       unlisted addresses
 
 The step code of a carrier is the number of thresholds that its Doppler
 value reaches (``DOPPLER >= STEP_THRESHOLD``), 0 to 7. A higher code gives
@@ -252,7 +264,7 @@ Registers other than ``ID``, ``CONTROL`` and ``STATUS`` act only through
 their shadows, which an apply loads together. While ``APPLY`` reads 1,
 writes are refused. An apply ends within 16 ``ring_clk`` cycles of its data
 byte, unless a Doppler or threshold register was written in the 32
-``ring_clk`` cycles before it. It then first waits for the step map to
+``ring_clk`` cycles before it (16 at one lane). It then first waits for the step map to
 sweep all carriers. ``STATUS`` shows the core's status as of the last
 status transfer (at most a few ring cycles old).
 
@@ -260,7 +272,8 @@ Partition ports
 ---------------
 
 ``LANES`` (1 or 2) sets the antenna lanes. ``CARRIERS`` is 8 at two lanes
-and 4 at one.
+and 4 at one. The ports keep their widths in both builds, and at one lane
+the carrier fields hold 0 to 3.
 
 .. list-table:: tracker
    :header-rows: 1
@@ -320,7 +333,8 @@ and 4 at one.
    * - ``cfg_enable``
      - in
      - 8
-     - carrier enables (shadow); a rising bit makes the carrier unseeded
+     - carrier enables (shadow); a rising bit makes the carrier unseeded;
+       bits 7..4 unused at one lane
    * - ``cfg_step``
      - in
      - 24
@@ -335,7 +349,7 @@ and 4 at one.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``TRACKER_CHAINS``
+     - ``TRACKER_CHAINS``, 8 in both builds
      - scan chains
 
 The top sends REs of one carrier at least ten cycles apart, takes every
@@ -441,8 +455,8 @@ cycles unless stated otherwise.
        return the held values, and ``CONTROL.APPLY`` reads 1.
    * - apply and a recent write to a threshold or Doppler register
      - The request waits until the step map has swept all 32 carriers after
-       the last such write (32 ``ring_clk`` cycles), so the shadows take the
-       new step codes.
+       the last such write (32 ``ring_clk`` cycles, or 16 carriers and 16
+       cycles at one lane), so the shadows take the new step codes.
    * - apply and traffic
      - The shadows change in one cycle, between two REs of each partition.
        Each RE uses the step code and LLR shift that were in force when it
