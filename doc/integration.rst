@@ -10,6 +10,15 @@ side. The die is 316.3 x 197.6 um (62,520 um2) and holds 117,603
 standard cells (R22) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
+A second product, the 16-carrier build (levels ``chest16`` and
+``tracker16``), comes from the same sources with one antenna lane. It has
+the same ports, clocks, modes and budgets, and only ``scan_in`` and
+``scan_out`` are wider by one bit. Its die is @@16:die@@ um
+(@@16:die_area@@ um2) with @@16:routed_cells_all@@ standard cells
+(@@16:run@@) and 16 memories of 128x64: two for each skew buffer, stacked
+in the west column, and two in each partition. Where the two builds
+differ, the sections below give both.
+
 We give here what a chip team needs to place the block, feed it and test
 it. Port meanings and registers are in *Helvite-CHEST interface*, and the
 outcome of every meeting of requests in its section *Where requests meet*.
@@ -107,6 +116,15 @@ derate on cells and wires (10% on the memories).
    * - flat across the hierarchy
      - setup +22.0 ps (func SS), hold +3.7 ps (shift FF)
      - R22
+   * - 16-carrier top, its partitions by their views
+     - @@16:timing_top@@
+     - @@16:run@@
+   * - 16-carrier partition
+     - @@16:timing_partition@@
+     - @@16:run@@
+   * - 16-carrier, flat across the hierarchy
+     - @@16:timing_flat@@
+     - @@16:run@@
 
 Clocks and modes
 ----------------
@@ -229,7 +247,9 @@ Rates and back-pressure
 
 - Full load is 2.986 REs a cycle over the four lanes (R02). A lane takes
   one RE a cycle into its skew buffer but issues at most 0.8, so the sender
-  must honour ``smp_ready``. The ready is common to all lanes, so one full
+  must honour ``smp_ready``. In the 16-carrier build full load is 1.493
+  REs a cycle, a lane issues at most 0.4, and each lane carries carriers
+  0 to 3 only. The ready is common to all lanes, so one full
   lane holds the others.
 - Every enabled carrier must carry samples. An enabled carrier without them
   holds back the release of the others in its partition until a FIFO
@@ -246,8 +266,10 @@ Rates and back-pressure
 Scan
 ----
 
-The block has 67 chains of 353 to 356 flops (R22). ``scan_in`` and
-``scan_out`` are 67 bits wide, with their pins on the south edge.
+The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
+16-carrier block 68 chains of @@16:chain_lengths@@ flops (@@16:run@@).
+``scan_in`` and ``scan_out`` are 67 bits wide in the 32-carrier build and
+68 bits in the 16-carrier build, with their pins on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +282,16 @@ The block has 67 chains of 353 to 356 flops (R22). ``scan_in`` and
      - ``8p`` to ``8p+7``
      - ``scan_clk_part<p>``
      - none
-   * - top, 35 chains
+   * - top, 35 chains (32 carriers)
      - 32 to 66
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
        3 in all (R22)
+   * - top, 36 chains (16 carriers)
+     - 32 to 67
+     - ``scan_clk_top``
+     - one in each chain that passes from the ring's flops to the core's,
+       @@16:lockup_latches@@ in all
 
 Chains are stitched one clock gate at a time, so a chain passes between
 the flops of two gates only a few times (158 such steps at the top, R19),
@@ -284,7 +311,8 @@ once per flop, and the pattern generator must take each chain's parity from
 its length. No chain ends on the first stage of a synchronizer.
 
 A load of the longest chain takes 356 shift cycles, or 3.56 us at
-100 MHz.
+100 MHz, in the 32-carrier build, and @@16:longest_chain@@ shift cycles in
+the 16-carrier build.
 
 Scan enable
 ~~~~~~~~~~~
@@ -311,7 +339,7 @@ kit's clock gates and leaves every flop behind a gate untimed. A chip's STA
 of shift must do the same. Each level builds a buffer tree for it from its
 pin, which repair then sizes.
 
-.. list-table:: Arrival of ``scan_en`` at the partitions' pins (R22, SS and FF)
+.. list-table:: Arrival of ``scan_en`` at the partitions' pins (32 carriers, R22, SS and FF)
    :header-rows: 1
 
    * - pin
@@ -342,7 +370,9 @@ pin, which repair then sizes.
 A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
 it, and the top meets that. The window leaves 357 ps of setup at the
 top's flops and SRAM gates and 405 ps of hold at the partitions (worst of
-SS and FF, R22).
+SS and FF, R22). In the 16-carrier build the arrivals are
+@@16:scan_en_arrival@@ and the window leaves @@16:scan_en_margins@@
+(@@16:run@@).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -353,9 +383,12 @@ arbitrary state.
 Power
 -----
 
-The block is fed from one bump array of 6 x 4 bumps on a 50 um pitch,
-centred on the die, with VDD and VSS alternating as a checkerboard (12 of
-each). The pads are 16 um square and the first bump is at (33.2, 23.8) um.
+The 32-carrier block is fed from one bump array of 6 x 4 bumps on a 50 um
+pitch, centred on the die, with VDD and VSS alternating as a checkerboard
+(12 of each). The pads are 16 um square and the first bump is at
+(33.2, 23.8) um. The 16-carrier block has @@16:bumps@@ on the same pitch
+and pads (planned 5 x 3, so one rail has 8 bumps and the other 7), with
+the first bump at @@16:first_bump@@ um.
 The bump list in the views gives each bump's name, net and position. The grid uses these layers.
 
 .. list-table::
@@ -372,21 +405,25 @@ The bump list in the views gives each bump's name, net and position. The grid us
      - M5 at a 2.7 um pitch, M6 at 5.4 um, the supply pins on M6
    * - top
      - M1, M2, M5, M6
-     - rails, and M5 and M6 at a 5.4 um pitch, the M5 straps starting
-       1.3 um into the core so that the central channel holds two of each
-       rail
+     - rails, and M5 and M6 at a 5.4 um pitch; the M5 offset is computed so
+       that each channel between partition columns holds as many straps of
+       each rail as fit with 1 um to each halo (1.3 um in the 32-carrier
+       build, @@16:m5_offset@@ um in the 16-carrier build)
    * - top
      - M7
      - 0.544 um at a 10.8 um pitch, over the partitions' M6 pins
    * - top
      - M8, M9
-     - 1.6 um straps at a 5.4 um pitch for each rail over the whole die,
-       VDD and VSS side by side, three straps of its net under each bump
+     - 1.6 um straps at a 5.4 um pitch for each rail over the whole die
+       (@@16:grid_pitch@@ um in the 16-carrier build), VDD and VSS side by
+       side, three straps of its net under each bump
 
-The drop budget is split between the levels, 1.8% for the top and 0.6% for
-each partition at workload power. Drop is linear in current, so the 2.4% of
-the two levels at workload power is the 3% of the whole hierarchy at 1.25
-times full load. The shift windows have a 3% budget of their own. The
+The drop budget is split between the levels at workload power, 1.8% for
+the top and 0.6% for each partition in the 32-carrier build, and 2.0% for
+the top and 0.4% for each partition in the 16-carrier build, whose smaller
+die has fewer bumps. Drop is linear in current, so the 2.4% of the two
+levels at workload power is the 3% of the whole hierarchy at 1.25 times
+full load in both builds. The shift windows have a 3% budget of their own. The
 sign-off figures are in percent of the TT supply (0.7 V), the own checks'
 in percent of the SS supply (0.63 V), all with ideal supplies at the
 bumps, so the package and the chip's own distribution come on top. The
@@ -421,8 +458,28 @@ memories' typical views and are estimates.
      - energy switched in the window over its length
      - 1.20% (P3 window)
      - R22
+   * - 16-carrier top grid
+     - 2.0%
+     - workload
+     - @@16:ir_top@@
+     - @@16:run@@
+   * - 16-carrier partition grid
+     - 0.4%
+     - workload
+     - @@16:ir_partition@@
+     - @@16:run@@
+   * - 16-carrier, bump to cell, whole hierarchy
+     - 3%
+     - 1.25 times full load
+     - @@16:ir_hierarchy@@
+     - @@16:run@@
+   * - 16-carrier, each 2 ns shift window, flat
+     - 3%
+     - energy switched in the window over its length
+     - @@16:shift_window@@
+     - @@16:run@@
 
-.. list-table:: Power
+.. list-table:: Power (32 carriers unless named)
    :header-rows: 1
 
    * - condition
@@ -453,6 +510,26 @@ memories' typical views and are estimates.
      - 16.34, 21.67, 16.45 and 16.39 mW over 2.0 ns
      - SS
      - R22
+   * - 16-carrier, idle, standard cells
+     - @@16:idle_power@@
+     - SS
+     - @@16:run@@
+   * - 16-carrier, full load, standard cells
+     - @@16:full_load_power@@
+     - SS
+     - @@16:run@@
+   * - 16-carrier, workload, standard cells (sign-off)
+     - @@16:stdcell_power@@
+     - TT
+     - @@16:run@@
+   * - 16-carrier, workload, whole block with memories (estimate)
+     - @@16:block_power@@
+     - TT
+     - @@16:run@@
+   * - 16-carrier, shift windows of the five scan clocks
+     - @@16:shift_window_power@@
+     - SS
+     - @@16:run@@
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -463,8 +540,10 @@ off in shift, so the memories work only in the capture period.
 Views
 -----
 
-We deliver both levels from their final layouts. ``make views`` writes
-them into ``build/views/`` and ``make views-check`` reads them back: the
+We deliver both levels of each build from their final layouts. ``make
+views`` writes the 32-carrier views into ``build/views/`` and ``make views
+LANES=1`` the 16-carrier views into ``build/views16/``, and ``make
+views-check`` with the same ``LANES`` reads them back: the
 abstracts and Liberty views in the layout tool and in STA, and the
 constraints in STA on the final netlists with their parasitics, with no
 object left unmatched. The partition's abstract and timing views are the
@@ -499,7 +578,8 @@ loads the view of the mode that it times.
 In the shift and capture views every ``scan_in`` bit has setup and hold
 arcs, and every ``scan_out`` bit a clock-to-output arc, against the clock
 of its chain (``scan_clk_part<p>`` for bits ``8p`` to ``8p+7``,
-``scan_clk_top`` for bits 32 to 66). The capture views also time
+``scan_clk_top`` for bits 32 to 66, or 32 to 67 in the 16-carrier
+build). The capture views also time
 ``scan_en`` against all five scan clocks and the data and ring ports
 against ``scan_clk_top``. Shift is timed with ``scan_en`` switching, as
 capture is (Scan enable), so the shift views hold the same arcs.
@@ -554,6 +634,9 @@ and a missing scan arc.
      - 1.01 ps (``scan_in[48]`` hold)
      - pass
 
+The 16-carrier views read back within @@16:views_readback@@
+(@@16:run@@).
+
 The figures are the largest difference between the wrapper and the top's
 own run. With ``scan_en`` held at 1 in shift, an earlier version of the
 constraints left every flop behind a clock gate untimed in STA, because STA
@@ -591,8 +674,21 @@ failed on the top's own chains then, which is why shift now times
    * - checksums
      - ``md5sums.txt``
 
+The table gives the names of the 32-carrier views. In the 16-carrier views
+the level's name in every file name carries the suffix 16
+(``tracker16.lef``, ``chest16_slow.lib``, ``chest16_shift_slow.lib``,
+``chest16.v``, ``tracker16_slow.spef``, ``chest16_bumps.txt``), and so do
+the library names inside the top's Liberty views (``chest16_slow``). The
+partition's Liberty views are copies of the ones that the top was built
+against, and their library names stay ``tracker_slow``, ``tracker_typical``
+and ``tracker_fast``. The cells in every view keep the names ``tracker``
+and ``chest``, so a chip that holds both products must rename the cells
+and the partition's libraries of one before it reads both sets of
+views.
+
 The power used for the drop checks is a view of its own. ``make
-power-views`` writes into ``build/own/final/views/`` the power of every
+power-views`` writes into ``build/own/final/views/`` (``build/own16/``
+in the 16-carrier build) the power of every
 instance in each of the five shift windows (the partition as one block at
 the top), at 1.25 times full load and at idle. Each file names its
 activity source and the fill that set it.
@@ -605,10 +701,13 @@ What the chip supplies
 - Both resets, as in the table above.
 - VDD and VSS at every bump, at no less than the corner's supply (0.63 V
   at SS), because the drop figures start from ideal supplies there.
-- The real memories. The block uses the kit's placeholder macros
-  (``fakeram_256x128`` and ``fakeram_256x64``), which have no layout and
-  only a typical Liberty view. Memories of the same size and pins must
-  replace them, and the timing and power here must then be repeated.
+- The real memories. The 32-carrier block uses the kit's placeholder
+  macros ``fakeram_256x128`` and ``fakeram_256x64``, and the 16-carrier
+  block the ``fakeram7_128x64``, which have no layout and only a typical
+  Liberty view. The kit's Verilog for the ``fakeram7_128x64`` is an empty
+  stub, so the testbench runs on a model of our own written from its view.
+  Memories of the same size and pins must replace them, and the timing and
+  power here must then be repeated.
 - A sample source that honours ``smp_ready``, an estimate source that
   sends each carrier's pairs in order, a decoder on ``llr_*``, and the
   neighbouring nodes of the register ring.
@@ -616,7 +715,9 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at sign-off (R22). The known weaknesses are these:
+Nothing is open at the 32-carrier sign-off (R22). The 16-carrier build is
+not yet signed off (Helvite-CHEST specification, The 16-carrier build).
+The known weaknesses are these:
 
 - Hold margins are thin, +2.3 ps at the partitions' scan inputs in shift,
   +3.3 ps inside the partition and +3.7 ps flat in shift at FF, on top of
@@ -638,3 +739,9 @@ Nothing is open at sign-off (R22). The known weaknesses are these:
 - A ring packet that straddles the end of a ring reset is misframed until
   the next idle cycle. The previous node should stay idle until three ring
   cycles after the reset is released.
+- The 16-carrier views keep the cell names ``tracker`` and ``chest`` of the
+  32-carrier views, so the two products cannot be read into one chip
+  without renaming.
+- In the 16-carrier build the west column holds eight memories over one
+  VSS bump of the planned 5 x 3 array, and the drop there is measured only
+  once that build is laid out.
