@@ -887,6 +887,8 @@ The mesh split of Bumps and power grid then gives M8 and M9 straps at a
 pitch of @@16:grid_pitch@@ um. The M5 offset follows from the channels by
 the rule of Bumps and power grid (@@16:m5_offset@@ um).
 
-Views. The 16-carrier hand-off views carry the suffix 16 in their file and
-library names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``),
-and their cells keep the names ``tracker`` and ``chest``.
+Views. The 16-carrier hand-off views carry the suffix 16 in their file
+names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``) and in the
+library names of the top's Liberty views. Their cells keep the names
+``tracker`` and ``chest``, and the partition's Liberty views keep the
+library names of the 32-carrier build.
