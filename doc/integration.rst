@@ -405,7 +405,7 @@ The bump list in the views gives each bump's name, net and position. The grid us
      - M5 at a 2.7 um pitch, M6 at 5.4 um, the supply pins on M6
    * - top
      - M1, M2, M5, M6
-     - rails, and M5 and M6 at a 5.4 um pitch; the M5 offset is computed so
+     - rails, and M5 and M6 at a 5.4 um pitch. The M5 offset is computed so
        that each channel between partition columns holds as many straps of
        each rail as fit with 1 um to each halo (1.3 um in the 32-carrier
        build, @@16:m5_offset@@ um in the 16-carrier build)

@@ -92,7 +92,7 @@ is offered on either port or an apply is pending.
    * - ``dmrs_carrier``
      - in
      - 3
-     - carrier within the partition; at one lane a beat for carriers 4 to 7
+     - carrier within the partition. At one lane a beat for carriers 4 to 7
        is taken and dropped
    * - ``dmrs_pair``
      - in
@@ -236,7 +236,7 @@ unlisted addresses do nothing, and reads of unlisted addresses return 0.
      - ``CARRIER_ENABLE0`` to ``3``
      - rw
      - 0
-     - bit ``c`` enables carrier ``c`` of partition ``p`` (address 4+p); at
+     - bit ``c`` enables carrier ``c`` of partition ``p`` (address 4+p). At
        one lane bits 3..0 only, and bits 7..4 read 0
    * - 0x08
      - ``STATUS``
@@ -252,7 +252,7 @@ unlisted addresses do nothing, and reads of unlisted addresses return 0.
      - ``DOPPLER0`` to ``31``
      - rw
      - 0
-     - Doppler estimate of carrier ``8p + c``, unsigned, 20 Hz a step; at
+     - Doppler estimate of carrier ``8p + c``, unsigned, 20 Hz a step. At
        one lane only carriers ``c`` = 0 to 3 are held, and the others are
        unlisted addresses
 
@@ -333,8 +333,8 @@ the carrier fields hold 0 to 3.
    * - ``cfg_enable``
      - in
      - 8
-     - carrier enables (shadow); a rising bit makes the carrier unseeded;
-       bits 7..4 unused at one lane
+     - carrier enables (shadow); a rising bit makes the carrier unseeded.
+       Bits 7..4 are unused at one lane
    * - ``cfg_step``
      - in
      - 24

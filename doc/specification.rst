@@ -809,8 +809,9 @@ The 16-carrier build is the block built with ``CHEST_LANES`` = 1. Its
 levels are ``tracker16`` and ``chest16``, and their modules keep the names
 ``tracker`` and ``chest``. It keeps the clocks, modes, port budgets,
 uncertainties and routing layers of the 32-carrier build, and each port
-keeps its width except ``scan_in`` and ``scan_out`` (Test). Its sign-off
-limits differ in these figures:
+keeps its width except ``scan_in`` and ``scan_out`` (Test). Sign-off
+charges 2.0 mW to each of its macros, as in the 32-carrier build. These
+figures set the two builds apart:
 
 .. list-table::
    :header-rows: 1
@@ -821,10 +822,7 @@ limits differ in these figures:
    * - macros
      - 12 (fakeram_256x128, fakeram_256x64)
      - 16 (fakeram7_128x64)
-   * - power charged to each macro
-     - 2.0 mW
-     - 2.0 mW
-   * - cells, partition and top
+   * - sign-off limit on cells, partition and top
      - 52,000 and 28,000
      - 25,000 and 46,000
    * - drop at workload, partition and top
@@ -861,8 +859,8 @@ their pins facing the array, so the column holds eight macros.
 
 Bumps. The floorplan places the bumps by the rule of Bumps and power grid,
 one bump in each 50 um square that the die holds, rounded. At 1.6:1 this
-gives 5 x 3 bumps for a die of 31,640 to 47,265 um2, which is the
-planned array. As a checkerboard, one rail has 8 bumps and the other 7. With VDD
+gives 5 x 3 bumps for a die of 31,640 to 47,265 um2, which is the planned
+array. As a checkerboard, one rail has 8 bumps and the other 7. With VDD
 where row plus column is even, as in the 32-carrier build, the west column
 holds one VSS bump under its eight macros. The first bump is at
 @@16:first_bump@@ um, and the rail that takes the even squares (the bump
@@ -870,11 +868,11 @@ phase) is @@16:bump_phase@@.
 
 Drop split. The 32-carrier mesh was sized for 16.5 mA a bump at 1.25
 times full load. On the smaller die a VSS bump carries about 18.4 mA at
-1.25 times full load, and the current of the eight skew macros meets one
-VSS bump in the west column, so the 32-carrier split does not hold. The
-partitions of the 32-carrier build dropped at most 0.15% against their
-0.6% (run record R22), and a partition of the 16-carrier build serves
-half the carriers. The drop at workload is therefore split as 2.0% for the
+1.25 times full load, and the eight skew macros draw their current through
+the one VSS bump of the west column, so the 32-carrier split does not
+hold. The partitions of the 32-carrier build dropped 0.15% in run record
+R22 and 0.32% in R13 against their 0.6%, and a partition of the
+16-carrier build serves half the carriers. The drop at workload is therefore split as 2.0% for the
 top and 0.4% for each partition, which keeps the hierarchy at 2.4% at
 workload and 3% at 1.25 times full load. The top's share at 1.25 times
 full load is 2.5% (17.5 mV of 0.7 V).
