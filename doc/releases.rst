@@ -19,11 +19,12 @@ Release 1.4
 -----------
 
 Release 1.4 adds the 16-carrier build from the same sources as the
-32-carrier one. It is the build of commit @@16:release_commit@@. ``make
-signoff`` of that commit gave the 32-carrier figures in run record
-@@32:run@@, and ``make signoff LANES=1`` the 16-carrier figures in run
-record @@16:run@@. The release runs gave @@32:release_runs@@ for the
-32-carrier levels and @@16:release_runs@@ for the 16-carrier levels.
+32-carrier one. It is not yet signed off. It is to be the build of commit
+@@16:release_commit@@, with ``make signoff`` giving the 32-carrier
+figures (run record @@32:run@@) and ``make signoff LANES=1`` the
+16-carrier figures (run record @@16:run@@). The release runs gave
+@@32:release_runs@@ for the 32-carrier levels and @@16:release_runs@@ for
+the 16-carrier levels.
 
 What changed for the 16-carrier build:
 
@@ -53,8 +54,9 @@ What changed for both builds:
 - The offset of the top's M5 straps is computed from the channels between
   partition columns (Helvite-CHEST specification, Bumps and power grid).
   For the 32-carrier floorplan it comes out at 1.3 um, the hand-set value
-  of release 1.3, and the 32-carrier synthesis, unit areas, plans,
-  floorplans and bump lists are byte-identical to release 1.3's.
+  of release 1.3. On the RTL of release 1.3 the flow's 32-carrier
+  synthesis, unit areas, plans, floorplans and bump lists came out
+  byte-identical to release 1.3's.
 - The own summary check counts the M5 and M6 straps of each rail in each
   channel and fails where a channel holds fewer than fit. It passes on
   release 1.3's layout and fails on R20's, whose hand-set 0.3 um offset
@@ -67,10 +69,10 @@ What changed for both builds:
   design, files, macros and bump feed points.
 
 The new wrappers and model enter the 32-carrier file lists too, so the
-inputs of the released levels changed. The 32-carrier netlists were
-checked equivalent to release 1.3's (@@32:equivalence@@) and the build was
-signed off again. Where its layout came out unchanged, its figures are
-release 1.3's (R22).
+inputs of the released levels change. The 32-carrier netlists must
+therefore be equivalent to release 1.3's (@@32:equivalence@@), and the
+build is signed off again. Where its layout comes out unchanged, its
+figures stay release 1.3's (R22).
 
 Release 1.3
 -----------
