@@ -23,7 +23,10 @@ We give here what a chip team needs to place the block, feed it and test
 it. Port meanings and registers are in *Helvite-CHEST interface*, and the
 outcome of every meeting of requests in its section *Where requests meet*.
 The arithmetic and the derivation of the sizes are in *Helvite-CHEST
-specification*. Figures name the run record they come from. Timing and power that pass through the memories rest on
+specification*. Figures name the run record they come from. The
+32-carrier figures are those of release 1.3 (R22), and release 1.4
+replaces them with those of run record @@32:run@@ where its layout
+changed. Timing and power that pass through the memories rest on
 their typical-only Liberty views, so they are marked as estimates.
 
 Ports and budgets

@@ -135,7 +135,7 @@ release 1.2 had spent (R18, R19):
      - 7,098.2 um2
      - 7,438.6 um2
    * - setup at func SS, partition, top, flat
-     - at least +20 ps at each level
+     - at least +20 ps at each level, flat at least 0
      - +27.7, +21.9, +22.0 ps
      - +31.5, +28.8, +25.1 ps
    * - hold, partition, top, flat

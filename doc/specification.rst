@@ -371,8 +371,9 @@ that carries 32 carriers.
      - @@16:synth_cells_all@@
      - @@16:routed_cells_all@@
 
-The sign-off limit on each level's cells is twice its planned size in the
-32-carrier build. The 16-carrier limits are 25,000 cells for the partition
+Where the 32-carrier layout of release 1.4 differs from R22's, its counts
+(@@32:cells@@) replace R22's here. The sign-off limit on each level's
+cells is twice its planned size in the 32-carrier build. The 16-carrier limits are 25,000 cells for the partition
 and 46,000 for the top.
 
 Floorplan
