@@ -434,7 +434,7 @@ found.
        lane would lie 5.5% from the partitions', over the 5% rule.
      - serious
      - The counts follow ``LANES`` in the package (the top 35 chains at two
-       lanes, 36 at one), and the flow reads them from the package.
+       lanes, 37 at one), and the flow reads them from the package.
      - the chains check of both builds (run records @@32:run@@ and
        @@16:run@@)
    * - D3

@@ -270,9 +270,9 @@ Scan
 ----
 
 The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
-16-carrier block 68 chains of @@16:chain_lengths@@ flops (@@16:run@@).
+16-carrier block 69 chains of @@16:chain_lengths@@ flops (@@16:run@@).
 ``scan_in`` and ``scan_out`` are 67 bits wide in the 32-carrier build and
-68 bits in the 16-carrier build, with their pins on the south edge.
+69 bits in the 16-carrier build, with their pins on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
        3 in all (R22)
-   * - top, 36 chains (16 carriers)
+   * - top, 37 chains (16 carriers)
      - 32 to 67
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,

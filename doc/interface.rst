@@ -191,7 +191,7 @@ lowers ``smp_ready`` once the skew buffers fill. No LLR is lost.
        specification, Scan enable timing)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``4 x TRACKER_CHAINS + CHEST_CHAINS``: 67 at two lanes, 68 at one
+     - ``4 x TRACKER_CHAINS + CHEST_CHAINS``: 67 at two lanes, 69 at one
      - scan chains, partition ``p`` on bits ``8p`` to ``8p+7``, the top's
        own chains last (bits 32 to 66, or 32 to 67 at one lane)
 

@@ -38,7 +38,7 @@ What changed for the 16-carrier build:
   file list names all four wrappers and all three SRAM models, because the
   simulator elaborates the branches of a generate that are not taken.
 - The number of the top's scan chains follows ``LANES`` in the package:
-  35 at two lanes (a 67-bit scan bus) and 36 at one lane (68 bits). The
+  35 at two lanes (a 67-bit scan bus) and 37 at one lane (69 bits). The
   partition keeps 8 chains in both builds.
 - The flow builds either product from one set of scripts, into
   ``build/tracker16`` and ``build/chest16`` for the 16-carrier build, and

@@ -676,8 +676,8 @@ its own. No chain ends on a synchronizer's first stage.
 
 The package sets the chain counts, and the flow reads them from it at the
 build's lane count. Each partition has 8 chains in both builds. The top
-has 35 chains at two lanes and 36 at one, so the scan bus is 67 bits wide
-in the 32-carrier build and 68 bits in the 16-carrier build. With the top
+has 35 chains at two lanes and 37 at one, so the scan bus is 67 bits wide
+in the 32-carrier build and 69 bits in the 16-carrier build. With the top
 held at 35 chains, the one-lane chains would lie 5.5% apart.
 
 Chains are stitched gate by gate. A step from one clock gate's flops to
@@ -834,7 +834,7 @@ figures set the two builds apart:
      - 1490 REs per 1000 cycles
    * - scan chains, partition and top
      - 8 and 35
-     - 8 and 36
+     - 8 and 37
 
 Its size, floorplan and grid are derived from its own synthesis and power,
 in the same way as the 32-carrier figures, before its floorplan is frozen.
