@@ -462,9 +462,9 @@ found.
        for the other's.
      - moderate
      - The 16-carrier views carry the suffix 16 in their file names and in
-       the library names of the top's Liberty views. Their cells, and the
-       library names of the partition's Liberty views, stay as in the
-       32-carrier views (Helvite-CHEST releases, Known weaknesses).
+       the library names of every Liberty view. Their cells keep the module
+       names of the 32-carrier views (Helvite-CHEST releases, Known
+       weaknesses).
      - the views read-back of both builds (run records @@32:run@@ and
        @@16:run@@)
    * - D6

@@ -681,13 +681,10 @@ The table gives the names of the 32-carrier views. In the 16-carrier views
 the level's name in every file name carries the suffix 16
 (``tracker16.lef``, ``chest16_slow.lib``, ``chest16_shift_slow.lib``,
 ``chest16.v``, ``tracker16_slow.spef``, ``chest16_bumps.txt``), and so do
-the library names inside the top's Liberty views (``chest16_slow``). The
-partition's Liberty views are copies of the ones that the top was built
-against, and their library names stay ``tracker_slow``, ``tracker_typical``
-and ``tracker_fast``. The cells in every view keep the names ``tracker``
+the library names inside every Liberty view (``chest16_slow``,
+``tracker16_slow``). The cells in every view keep the names ``tracker``
 and ``chest``, so a chip that holds both products must rename the cells
-and the partition's libraries of one before it reads both sets of
-views.
+of one before it reads both sets of views.
 
 The power used for the drop checks is a view of its own. ``make
 power-views`` writes into ``build/own/final/views/`` (``build/own16/``

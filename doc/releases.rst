@@ -45,7 +45,7 @@ What changed for the 16-carrier build:
   takes its chain counts from the package at the build's lane count.
 - The 16-carrier hand-off views carry the suffix 16 in their file names
   (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``) and in the
-  library names of the top's Liberty views.
+  library names of every Liberty view.
 - The drop budget of the 16-carrier build is split as 2.0% for the top and
   0.4% for each partition at workload (design review, D3).
 
@@ -295,9 +295,7 @@ release 1.4.
   cells keep the module names ``chest`` and ``tracker``. A chip that holds
   both products would load two cells of each name, so its netlists,
   abstracts and Liberty views could not be read together without
-  renaming. The partition's Liberty views of both builds also share their
-  library names (``tracker_slow``, ``tracker_typical``, ``tracker_fast``),
-  because they are copied from the partition's build folder as written.
+  renaming.
 - At one lane each skew buffer is two macros stacked in the west column,
   the first by instance name on top and 4 um (two halos) apart, so the
   column holds eight macros. The planned 5 x 3 bump array puts one VSS

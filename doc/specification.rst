@@ -888,6 +888,5 @@ the rule of Bumps and power grid (@@16:m5_offset@@ um).
 
 Views. The 16-carrier hand-off views carry the suffix 16 in their file
 names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``) and in the
-library names of the top's Liberty views. Their cells keep the names
-``tracker`` and ``chest``, and the partition's Liberty views keep the
-library names of the 32-carrier build.
+library names of every Liberty view. Their cells keep the names
+``tracker`` and ``chest``.
