@@ -13,9 +13,9 @@ column and two 256x64 in each partition.
 A second product, the 16-carrier build (levels ``chest16`` and
 ``tracker16``), comes from the same sources with one antenna lane. It has
 the same ports, clocks, modes and budgets, and only ``scan_in`` and
-``scan_out`` are wider by one bit. Its die is @@16:die@@ um
-(@@16:die_area@@ um2) with @@16:routed_cells_all@@ standard cells
-(@@16:run@@) and 16 memories of 128x64: two for each skew buffer, stacked
+``scan_out`` are wider by one bit. Its die is 260.1 x 162.5 um
+(42,271 um2) with @@16:routed_cells_all@@ standard cells
+(R24) and 16 memories of 128x64: two for each skew buffer, stacked
 in the west column, and two in each partition. Where the two builds
 differ, the sections below give both.
 
@@ -25,7 +25,7 @@ outcome of every meeting of requests in its section *Where requests meet*.
 The arithmetic and the derivation of the sizes are in *Helvite-CHEST
 specification*. Figures name the run record they come from. The
 32-carrier figures are those of release 1.3 (R22), and release 1.4
-replaces them with those of run record @@32:run@@ where its layout
+replaces them with those of run record R24 where its layout
 changed. Timing and power that pass through the memories rest on
 their typical-only Liberty views, so they are marked as estimates.
 
@@ -121,13 +121,13 @@ derate on cells and wires (10% on the memories).
      - R22
    * - 16-carrier top, its partitions by their views
      - @@16:timing_top@@
-     - @@16:run@@
+     - R24
    * - 16-carrier partition
      - @@16:timing_partition@@
-     - @@16:run@@
+     - R24
    * - 16-carrier, flat across the hierarchy
      - @@16:timing_flat@@
-     - @@16:run@@
+     - R24
 
 Clocks and modes
 ----------------
@@ -270,7 +270,7 @@ Scan
 ----
 
 The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
-16-carrier block 69 chains of @@16:chain_lengths@@ flops (@@16:run@@).
+16-carrier block 69 chains of @@16:chain_lengths@@ flops (R24).
 ``scan_in`` and ``scan_out`` are 67 bits wide in the 32-carrier build and
 69 bits in the 16-carrier build, with their pins on the south edge.
 
@@ -375,7 +375,7 @@ it, and the top meets that. The window leaves 357 ps of setup at the
 top's flops and SRAM gates and 405 ps of hold at the partitions (worst of
 SS and FF, R22). In the 16-carrier build the arrivals are
 @@16:scan_en_arrival@@ and the window leaves @@16:scan_en_margins@@
-(@@16:run@@).
+(R24).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -389,9 +389,10 @@ Power
 The 32-carrier block is fed from one bump array of 6 x 4 bumps on a 50 um
 pitch, centred on the die, with VDD and VSS alternating as a checkerboard
 (12 of each). The pads are 16 um square and the first bump is at
-(33.2, 23.8) um. The 16-carrier block has @@16:bumps@@ on the same pitch
-and pads (planned 5 x 3, so one rail has 8 bumps and the other 7), with
-the first bump at @@16:first_bump@@ um.
+(33.2, 23.8) um. The 16-carrier block has 5 x 3 bumps on the same pitch
+and pads, VDD on 8 and VSS on 7. Its array is moved 16.2 um west of the
+centre, toward the skew macros, with the first bump at (13.8, 31.3) um
+(Helvite-CHEST specification, The 16-carrier build).
 The bump list in the views gives each bump's name, net and position. The grid uses these layers.
 
 .. list-table::
@@ -411,14 +412,14 @@ The bump list in the views gives each bump's name, net and position. The grid us
      - rails, and M5 and M6 at a 5.4 um pitch. The M5 offset is computed so
        that each channel between partition columns holds as many straps of
        each rail as fit with 1 um to each halo (1.3 um in the 32-carrier
-       build, @@16:m5_offset@@ um in the 16-carrier build)
+       build, 2.4 um in the 16-carrier build)
    * - top
      - M7
      - 0.544 um at a 10.8 um pitch, over the partitions' M6 pins
    * - top
      - M8, M9
      - 1.6 um straps at a 5.4 um pitch for each rail over the whole die
-       (@@16:grid_pitch@@ um in the 16-carrier build), VDD and VSS side by
+       (5.4 um in the 16-carrier build), VDD and VSS side by
        side, three straps of its net under each bump
 
 The drop budget is split between the levels at workload power, 1.8% for
@@ -465,22 +466,22 @@ memories' typical views and are estimates.
      - 2.0%
      - workload
      - @@16:ir_top@@
-     - @@16:run@@
+     - R24
    * - 16-carrier partition grid
      - 0.4%
      - workload
      - @@16:ir_partition@@
-     - @@16:run@@
+     - R24
    * - 16-carrier, bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
      - @@16:ir_hierarchy@@
-     - @@16:run@@
+     - R24
    * - 16-carrier, each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
      - @@16:shift_window@@
-     - @@16:run@@
+     - R24
 
 .. list-table:: Power (32 carriers unless named)
    :header-rows: 1
@@ -516,23 +517,23 @@ memories' typical views and are estimates.
    * - 16-carrier, idle, standard cells
      - @@16:idle_power@@
      - SS
-     - @@16:run@@
+     - R24
    * - 16-carrier, full load, standard cells
      - @@16:full_load_power@@
      - SS
-     - @@16:run@@
+     - R24
    * - 16-carrier, workload, standard cells (sign-off)
      - @@16:stdcell_power@@
      - TT
-     - @@16:run@@
+     - R24
    * - 16-carrier, workload, whole block with memories (estimate)
      - @@16:block_power@@
      - TT
-     - @@16:run@@
+     - R24
    * - 16-carrier, shift windows of the five scan clocks
      - @@16:shift_window_power@@
      - SS
-     - @@16:run@@
+     - R24
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -638,7 +639,7 @@ and a missing scan arc.
      - pass
 
 The 16-carrier views read back within @@16:views_readback@@
-(@@16:run@@).
+(R24).
 
 The figures are the largest difference between the wrapper and the top's
 own run. With ``scan_en`` held at 1 in shift, an earlier version of the

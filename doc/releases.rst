@@ -20,9 +20,9 @@ Release 1.4
 
 Release 1.4 adds the 16-carrier build from the same sources as the
 32-carrier one. It is not yet signed off. It is to be the build of commit
-@@16:release_commit@@, with ``make signoff`` giving the 32-carrier
-figures (run record @@32:run@@) and ``make signoff LANES=1`` the
-16-carrier figures (run record @@16:run@@). The release runs gave
+``5b9961d``, with ``make signoff`` giving the 32-carrier
+figures (run record R24) and ``make signoff LANES=1`` the
+16-carrier figures (run record R24). The release runs gave
 @@32:release_runs@@ for the 32-carrier levels and @@16:release_runs@@ for
 the 16-carrier levels.
 
@@ -69,10 +69,12 @@ What changed for both builds:
   design, files, macros and bump feed points.
 
 The new wrappers and model enter the 32-carrier file lists too, so the
-inputs of the released levels change. The 32-carrier netlists must
-therefore be equivalent to release 1.3's (@@32:equivalence@@), and the
-build is signed off again. Where its layout comes out unchanged, its
-figures stay release 1.3's (R22).
+inputs of the released levels change. The generate branches put the
+SRAM macros and their clock gates one scope deeper, so the 32-carrier
+netlists differ from release 1.3's in those names. The equivalence
+checker proves both levels equal to release 1.3's, register by register,
+the top flat with its partitions (R23, R24), and the build is signed off
+again.
 
 Release 1.3
 -----------

@@ -350,25 +350,25 @@ that carries 32 carriers.
      - planned
      - 32 carriers, after synthesis (R22)
      - 32 carriers, routed (R22)
-     - 16 carriers, after synthesis (@@16:first_synth_run@@)
-     - 16 carriers, routed (@@16:run@@)
+     - 16 carriers, after synthesis (R23)
+     - 16 carriers, routed (R24)
    * - partition (each)
      - 26,000
      - 18,058
      - 20,036
-     - @@16:synth_cells_partition@@
+     - 12,498
      - @@16:routed_cells_partition@@
    * - top, own logic
      - 14,000
      - 30,064
      - 37,459
-     - @@16:synth_cells_top@@
+     - 22,573
      - @@16:routed_cells_top@@
    * - all levels
      - 118,000
      - 102,296
      - 117,603
-     - @@16:synth_cells_all@@
+     - 72,565
      - @@16:routed_cells_all@@
 
 Where the 32-carrier layout of release 1.4 differs from R22's, its counts
@@ -840,18 +840,16 @@ Its size, floorplan and grid are derived from its own synthesis and power,
 in the same way as the 32-carrier figures, before its floorplan is frozen.
 
 Size and outline. The first synthesis of the 16-carrier build (run record
-@@16:first_synth_run@@) gives @@16:synth_cells_partition@@ cells for a
-partition and @@16:synth_cells_top@@ for the top's own logic. The die
-holds the cells of all levels and the 16 macros at a starting utilization
-of 54%, as a rectangle of 1.6:1, which gives @@16:die@@ um
-(@@16:die_area@@ um2). The top's units take their strips as in Floorplan,
-at least 12 um wide, and the partitions take what is left, in the same
-2x2 array with 10 um channels and a 4 um gap to the strips. Each partition
-must then hold its cells and its two macros at 54% too, which gives
-@@16:partition@@ um for a partition and @@16:west_column@@ um for the west
-column. At the first floorplan the derived outline becomes the die goal of
-the 16-carrier top's sign-off configuration, within 2%
-(@@16:die_goal@@ um2).
+R23) gives 12,498 cells for a partition and 22,573 for the top's own logic.
+The die holds the cells of all levels and the 16 macros at a starting
+utilization of 54%, as a rectangle of 1.6:1, which gives 260.1 x 162.5 um
+(42,271 um2). The top's units take their strips as in Floorplan, at least
+12 um wide, and the partitions take what is left, in the same 2x2 array
+with 10 um channels and a 4 um gap to the strips. Each partition must then
+hold its cells and its two macros at 54% too, which gives 79.2 x 58.3 um
+for a partition and 57.5 um for the west column. At the first floorplan the
+derived outline becomes the die goal of the 16-carrier top's sign-off
+configuration, within 2% (41,425 to 43,116 um2).
 
 Skew macros. Each skew buffer holds two macros at one address, the low
 64 bits of each word in one and the high 64 bits in the other. The two are
@@ -861,30 +859,57 @@ their pins facing the array, so the column holds eight macros.
 Bumps. The floorplan places the bumps by the rule of Bumps and power grid,
 one bump in each 50 um square that the die holds, rounded. At 1.6:1 this
 gives 5 x 3 bumps for a die of 31,640 to 47,265 um2, which is the planned
-array. As a checkerboard, one rail has 8 bumps and the other 7. With VDD
-where row plus column is even, as in the 32-carrier build, the west column
-holds one VSS bump under its eight macros. The first bump is at
-@@16:first_bump@@ um, and the rail that takes the even squares (the bump
-phase) is @@16:bump_phase@@.
+array. As a checkerboard, one rail has 8 bumps and the other 7.
 
 Drop split. The 32-carrier mesh was sized for 16.5 mA a bump at 1.25
-times full load. On the smaller die a VSS bump carries about 18.4 mA at
-1.25 times full load, and the eight skew macros draw their current through
-the one VSS bump of the west column, so the 32-carrier split does not
-hold. The partitions of the 32-carrier build dropped 0.15% in run record
-R22 and 0.32% in R13 against their 0.6%, and a partition of the
-16-carrier build serves half the carriers. The drop at workload is therefore split as 2.0% for the
-top and 0.4% for each partition, which keeps the hierarchy at 2.4% at
-workload and 3% at 1.25 times full load. The top's share at 1.25 times
-full load is 2.5% (17.5 mV of 0.7 V).
+times full load. The 16-carrier block takes 71.7 mW at workload at TT
+(run record R23), 102 mA a rail, so a bump of the seven-bump rail carries
+18.3 mA on average at 1.25 times full load, and the eight skew macros at
+the ends of the west column draw their current from the one bump of that
+rail in the column's middle. The 32-carrier split does not hold. The
+partitions of the 32-carrier build dropped 0.15% in run record R22 and
+0.32% in R13 against their 0.6%, and a partition of the 16-carrier build
+serves half the carriers. The drop at workload is therefore split as 2.0%
+for the top and 0.4% for each partition, which keeps the hierarchy at
+2.4% at workload and 3% at 1.25 times full load. The top's share at 1.25
+times full load is 2.5% (17.5 mV of 0.7 V).
 
-Grid. The grid pitch and the bump phase are derived from this build's
-power before its floorplan is frozen. The workload power is
-@@16:workload_power@@ mW at TT (run record @@16:power_run@@), which gives
-@@16:bump_current@@ mA on the most loaded bump at 1.25 times full load.
-The mesh split of Bumps and power grid then gives M8 and M9 straps at a
-pitch of @@16:grid_pitch@@ um. The M5 offset follows from the channels by
-the rule of Bumps and power grid (@@16:m5_offset@@ um).
+Grid and bump phase. We derived both from the first layout's power with
+the top's own drop session at 1.25 times full load (run record R23). The
+mesh already covers 30% of M8 and M9 for each rail, against the 33% that
+the deck allows, so a finer pitch has nothing to give and the pitch stays
+5.4 um. With the array centred (first bump at (30.0, 31.3) um) and VDD
+on the even squares, VSS dropped 14.4 mV at the north-west skew macros
+and VDD 8.1 mV, and sign-off's drop at workload was 2.17% on VSS against
+the 2.0% limit. Swapping the rails of the checkerboard gives VSS the
+west corners and moves the same shortage to VDD, so VDD keeps the even
+squares. Moving the array in x by whole mesh pitches keeps every pad over
+three straps of its net:
+
+.. list-table:: Top's own drop at 1.25 times full load, SS
+   :header-rows: 1
+
+   * - array moved in x
+     - VDD
+     - VSS
+   * - 0
+     - 8.09 mV
+     - 14.43 mV
+   * - 5.4 um west
+     - 7.88 mV
+     - 13.52 mV
+   * - 10.8 um west
+     - 7.87 mV
+     - 12.61 mV
+   * - 16.2 um west
+     - 8.18 mV
+     - 11.76 mV
+
+Three pitches west is the most that leaves the west pads inside the die
+(5.8 um from its edge), so the array moves 16.2 um west and its first
+bump sits at (13.8, 31.3) um. Sign-off's drop at workload on that layout
+was VDD 1.16% and VSS 1.80%. The M5 offset follows from the channels by
+the rule of Bumps and power grid (2.4 um).
 
 Views. The 16-carrier hand-off views carry the suffix 16 in their file
 names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``) and in the

@@ -11,7 +11,7 @@ that release 1.4 is built from (R24).
 First synthesis and size
 ------------------------
 
-.. list-table:: First synthesis, SS
+.. list-table:: First synthesis, SS, cells as sign-off counts them
    :header-rows: 1
 
    * - level
@@ -19,15 +19,15 @@ First synthesis and size
      - flops
      - macros
    * - ``tracker16``
-     - 12,500
+     - 12,498
      - 2,187
      - 2 fakeram7_128x64
    * - ``chest16`` (own logic)
-     - 22,585
+     - 22,573
      - 10,045
      - 8 fakeram7_128x64
    * - all levels
-     - 72,585
+     - 72,565
      - 18,793
      - 16
 
