@@ -105,6 +105,24 @@ Faults found and fixed
   which one lane lacks, so a stuck pair comparison in the estimate
   acceptance survived. A one-lane extra bench now catches it.
 
+Strap check
+-----------
+
+The summary check counts the M5 and M6 straps of each rail that run along
+each channel between partitions, and fails where a channel holds fewer
+than fit with 1 um to each halo. On release 1.3's layout (R22) it passes,
+and on R20's, with the hand-set 0.3 um offset, it fails::
+
+    PASS straps: u_tracker0-u_tracker1 M6 VSS 1 VDD 1 of 1, u_tracker0-u_tracker2 M5 VSS 2 VDD 2 of 2,
+      u_tracker1-u_tracker3 M5 VSS 2 VDD 2 of 2, u_tracker2-u_tracker3 M6 VSS 1 VDD 1 of 1
+    FAIL straps: u_tracker0-u_tracker1 M6 VSS 1 VDD 1 of 1, u_tracker0-u_tracker2 M5 VSS 1 VDD 2 of 2,
+      u_tracker1-u_tracker3 M5 VSS 1 VDD 2 of 2, u_tracker2-u_tracker3 M6 VSS 1 VDD 1 of 1
+
+On the 16-carrier top it finds two straps of each rail in each channel.
+The check that compares a top's configuration with its floorplan's feed
+points failed on the committed 32-carrier file and passed once it was
+generated again.
+
 The bump array and the drop
 ---------------------------
 
