@@ -67,6 +67,17 @@ What changed for both builds:
 - The sign-off configurations keep the rules that both builds share in a
   file of rules per level, so each level's configuration holds only its
   design, files, macros and bump feed points.
+- Fill takes the macros' half-density strips out first, so it closes
+  every row, and the floorplan cuts a strip at any tap column under it
+  (R23, design review E1 and E2).
+- The ECO gives each hold end that repair leaves under its margin a
+  buffer at its pin (R23, design review E5).
+- The 32-carrier top's bump feed points are generated again from its
+  floorplan, and an own check compares each top's configuration with its
+  floorplan's feed points (R23, design review E6).
+- The bump array may move in x by whole mesh pitches, set from each
+  build's drop solve. The 32-carrier array stays centred, and the
+  16-carrier array moves 16.2 um west (design review E4).
 
 The new wrappers and model enter the 32-carrier file lists too, so the
 inputs of the released levels change. The generate branches put the
