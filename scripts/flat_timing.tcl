@@ -108,13 +108,46 @@ if {$bare} { error "$bare loaded drivers without parasitics" }
 # pin. Flat, that is a pin of a module, which carries no arrival, so such a
 # reference moves to the cell that the pin feeds inside the partition, a
 # few picoseconds further along the same net.
+# The other budgets count from the register nearest the mean clock arrival
+# at the top's own registers. Flat, the partitions' registers would join
+# that mean and move the reference (by 7 ps at the 16-carrier top at FF,
+# R24), so the reference is chosen again among the top's registers alone,
+# by the same rule and arrivals as the constraints' own choice.
+proc top_reference {clock} {
+  global instances top_references
+  if {[info exists top_references($clock)]} { return $top_references($clock) }
+  if {[info commands ::clock_arrival::sinks] eq ""} { error "no clock arrivals to choose a reference for $clock" }
+  set own {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      set name [get_full_name $pin]
+      set inside 0
+      foreach instance $instances { if {[string match $instance/* $name]} { set inside 1 } }
+      if {!$inside} { dict set own $corner $pin $time }
+    }
+  }
+  if {![dict size $own]} { error "no register of the top takes $clock" }
+  set off {}
+  dict for {corner pins} $own {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {pin time} $pins { dict lappend off $pin [expr {abs($time - $mean)}] }
+  }
+  set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+  set top_references($clock) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  puts "reference: $clock from [get_full_name $top_references($clock)]"
+  return $top_references($clock)
+}
+
 foreach command {set_input_delay set_output_delay} {
   rename $command flat_$command
   proc $command {args} [string map [list COMMAND flat_$command] {
     set at [lsearch -exact $args -reference_pin]
+    set clock_at [lsearch -exact $args -clock]
     if {$at >= 0 && [get_property [lindex $args $at+1] is_hierarchical]} {
       set net [get_nets [get_full_name [lindex $args $at+1]]]
       lset args $at+1 [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+    } elseif {$at >= 0 && $clock_at >= 0} {
+      lset args $at+1 [top_reference [get_name [get_clocks [lindex $args $clock_at+1]]]]
     }
     COMMAND {*}$args
   }]
