@@ -110,7 +110,7 @@ if {$bare} { error "$bare loaded drivers without parasitics" }
 # few picoseconds further along the same net.
 # The other budgets count from the register nearest the mean clock arrival
 # at the top's own registers. Flat, the partitions' registers would join
-# that mean and move the reference (by 7 ps at the 16-carrier top at FF,
+# that mean and move the reference (11 ps earlier at the 16-carrier top at FF,
 # R24), so the reference is chosen again among the top's registers alone,
 # by the same rule and arrivals as the constraints' own choice.
 proc top_reference {clock} {
