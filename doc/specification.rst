@@ -771,9 +771,11 @@ edge, which partition 3 sees about 0.5 ns before the change.
 Budgets
 -------
 
-- Port budgets, in func mode from the mean clock arrival at the registers:
-  samples 400 ps, estimates 450 ps, LLRs 500 ps, ring 4 ns, applied to the
-  ports of an interface in both directions.
+- Port budgets, in func mode from the mean clock arrival at the top's own
+  registers: samples 400 ps, estimates 450 ps, LLRs 500 ps, ring 4 ns,
+  applied to the ports of an interface in both directions. Flat timing of
+  the hierarchy keeps that reference, and the partitions' registers do not
+  count toward it (run record R24).
 - ``scan_en`` in shift and capture: 8.2 to 8.9 ns after the edge of
   ``scan_clk_top`` at the top's registers, and 0 to 8 ns after the
   partition's clock edge (Scan enable timing).
