@@ -427,15 +427,15 @@ found.
        checked equivalent to release 1.3's, and the build is signed off
        again.
      - the bench at one lane, the equivalence check against release 1.3
-       (both levels equal, register by register, R23 and R24), ``make
-       signoff`` of both builds from one commit (run record R24)
+       (both levels equal, register by register, R23, R24 and R25), ``make
+       signoff`` of both builds from one commit (run record R25)
    * - D2
      - With the chain counts fixed in the package, the top's chains at one
        lane would lie 5.5% from the partitions', over the 5% rule.
      - serious
      - The counts follow ``LANES`` in the package (the top 35 chains at two
        lanes, 37 at one), and the flow reads them from the package.
-     - the chains check of both builds (run record R24)
+     - the chains check of both builds (run record R25)
    * - D3
      - The smaller die carries 5 x 3 bumps, with one VSS bump in the west
        column under eight macros, about 18.4 mA a VSS bump at 1.25 times
@@ -446,7 +446,7 @@ found.
        at workload, and the grid pitch and bump phase are derived from
        this build's power before its floorplan is frozen.
      - sign-off's drop check at both levels, the own hierarchy and
-       shift-window checks (run record R24)
+       shift-window checks (run record R25)
    * - D4
      - The 16-carrier limits hold no die goal, so sign-off would not hold
        the die to the size that the specification derives for it.
@@ -464,7 +464,7 @@ found.
        the library names of every Liberty view. Their cells keep the module
        names of the 32-carrier views (Helvite-CHEST releases, Known
        weaknesses).
-     - the views read-back of both builds (run record R24)
+     - the views read-back of both builds (run record R25)
    * - D6
      - The hand-set offset of the top's M5 straps holds only for the
        floorplan that it was worked out for, and a new floorplan can lose a
@@ -474,7 +474,7 @@ found.
        straps of each rail in each channel.
      - the strap check, seen to fail on R20's layout at the old offset of
        0.3 um and to pass on R22's, on both builds (run record
-       R24)
+       R25)
 
 Sixth table: the one-lane changes as built
 ------------------------------------------
@@ -498,20 +498,20 @@ which no reading of the plan had.
        under a blockage.
      - moderate
      - The floorplan cuts a strip at any tap column under it.
-     - the partition's placement check (R23, R24)
+     - the partition's placement check (R23, R25)
    * - E2
      - Fill stays out of the strips, so they cut the n-well of their rows,
        and the rows between the two strips of the 16-carrier partition
        reach no tap.
      - serious
      - Fill takes the strips out first, in both builds.
-     - sign-off's well check at both partitions (R24)
+     - sign-off's well check at both partitions (R25)
    * - E3
      - At one lane the enables and step codes of carriers 4 to 7 and the
        top bit of the estimate's carrier reach no logic in the partition.
      - minor
      - Listed as unread inputs in ``signoff/tracker16.toml``.
-     - sign-off's structure check at ``tracker16`` (R24)
+     - sign-off's structure check at ``tracker16`` (R25)
    * - E4
      - The 16-carrier top drops 2.17% on VSS at workload, against 2.0%, at
        the skew macros at the ends of the west column.
@@ -519,24 +519,24 @@ which no reading of the plan had.
      - The bump array moves 16.2 um west, from a drop solve of the first
        layout (specification, The 16-carrier build).
      - sign-off's drop check at ``chest16`` and the own hierarchy and
-       shift-window checks (R24)
+       shift-window checks (R25)
    * - E5
      - With the renamed macros the 32-carrier top's layout moves, and two
        ``scan_in`` hold ends to a partition miss by 0.9 ps at sign-off,
        which the flow's repair left at 1 ps.
      - serious
      - The ECO buffers each end that repair leaves under its margin.
-     - sign-off's slack check at ``chest`` (R24)
+     - sign-off's slack check at ``chest`` (R25)
    * - E6
      - The bump feed points in the 32-carrier top's configuration lay
        0.27 um from the floorplan's, and nothing compared them.
      - minor
      - Generated again, and an own check compares them with the
        floorplan's (seen to fail on the old file).
-     - the own bump-sources check of both builds (R24)
+     - the own bump-sources check of both builds (R25)
    * - E7
      - At one lane the bench's gapped estimate sequences go to carrier 4,
        which does not exist, so a stuck pair comparison survives.
      - minor
      - A one-lane extra bench sends such sequences to every carrier.
-     - the mutants of ``chest16`` (R24)
+     - the mutants of ``chest16`` (R25)

@@ -15,7 +15,7 @@ A second product, the 16-carrier build (levels ``chest16`` and
 the same ports, clocks, modes and budgets, and only ``scan_in`` and
 ``scan_out`` are wider by one bit. Its die is 260.1 x 162.5 um
 (42,271 um2) with @@16:routed_cells_all@@ standard cells
-(R24) and 16 memories of 128x64: two for each skew buffer, stacked
+(R25) and 16 memories of 128x64: two for each skew buffer, stacked
 in the west column, and two in each partition. Where the two builds
 differ, the sections below give both.
 
@@ -25,7 +25,7 @@ outcome of every meeting of requests in its section *Where requests meet*.
 The arithmetic and the derivation of the sizes are in *Helvite-CHEST
 specification*. Figures name the run record they come from. The
 32-carrier figures are those of release 1.3 (R22), and release 1.4
-replaces them with those of run record R24 where its layout
+replaces them with those of run record R25 where its layout
 changed. Timing and power that pass through the memories rest on
 their typical-only Liberty views, so they are marked as estimates.
 
@@ -121,13 +121,13 @@ derate on cells and wires (10% on the memories).
      - R22
    * - 16-carrier top, its partitions by their views
      - @@16:timing_top@@
-     - R24
+     - R25
    * - 16-carrier partition
      - @@16:timing_partition@@
-     - R24
+     - R25
    * - 16-carrier, flat across the hierarchy
      - @@16:timing_flat@@
-     - R24
+     - R25
 
 Clocks and modes
 ----------------
@@ -270,7 +270,7 @@ Scan
 ----
 
 The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
-16-carrier block 69 chains of @@16:chain_lengths@@ flops (R24).
+16-carrier block 69 chains of @@16:chain_lengths@@ flops (R25).
 ``scan_in`` and ``scan_out`` are 67 bits wide in the 32-carrier build and
 69 bits in the 16-carrier build, with their pins on the south edge.
 
@@ -375,7 +375,7 @@ it, and the top meets that. The window leaves 357 ps of setup at the
 top's flops and SRAM gates and 405 ps of hold at the partitions (worst of
 SS and FF, R22). In the 16-carrier build the arrivals are
 @@16:scan_en_arrival@@ and the window leaves @@16:scan_en_margins@@
-(R24).
+(R25).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -466,22 +466,22 @@ memories' typical views and are estimates.
      - 2.0%
      - workload
      - @@16:ir_top@@
-     - R24
+     - R25
    * - 16-carrier partition grid
      - 0.4%
      - workload
      - @@16:ir_partition@@
-     - R24
+     - R25
    * - 16-carrier, bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
      - @@16:ir_hierarchy@@
-     - R24
+     - R25
    * - 16-carrier, each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
      - @@16:shift_window@@
-     - R24
+     - R25
 
 .. list-table:: Power (32 carriers unless named)
    :header-rows: 1
@@ -517,23 +517,23 @@ memories' typical views and are estimates.
    * - 16-carrier, idle, standard cells
      - @@16:idle_power@@
      - SS
-     - R24
+     - R25
    * - 16-carrier, full load, standard cells
      - @@16:full_load_power@@
      - SS
-     - R24
+     - R25
    * - 16-carrier, workload, standard cells (sign-off)
      - @@16:stdcell_power@@
      - TT
-     - R24
+     - R25
    * - 16-carrier, workload, whole block with memories (estimate)
      - @@16:block_power@@
      - TT
-     - R24
+     - R25
    * - 16-carrier, shift windows of the five scan clocks
      - @@16:shift_window_power@@
      - SS
-     - R24
+     - R25
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -639,7 +639,7 @@ and a missing scan arc.
      - pass
 
 The 16-carrier views read back within @@16:views_readback@@
-(R24).
+(R25).
 
 The figures are the largest difference between the wrapper and the top's
 own run. With ``scan_en`` held at 1 in shift, an earlier version of the

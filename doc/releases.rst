@@ -21,8 +21,8 @@ Release 1.4
 Release 1.4 adds the 16-carrier build from the same sources as the
 32-carrier one. It is not yet signed off. It is to be the build of commit
 ``5b9961d``, with ``make signoff`` giving the 32-carrier
-figures (run record R24) and ``make signoff LANES=1`` the
-16-carrier figures (run record R24). The release runs gave
+figures (run record R25) and ``make signoff LANES=1`` the
+16-carrier figures (run record R25). The release runs gave
 @@32:release_runs@@ for the 32-carrier levels and @@16:release_runs@@ for
 the 16-carrier levels.
 
@@ -84,7 +84,7 @@ inputs of the released levels change. The generate branches put the
 SRAM macros and their clock gates one scope deeper, so the 32-carrier
 netlists differ from release 1.3's in those names. The equivalence
 checker proves both levels equal to release 1.3's, register by register,
-the top flat with its partitions (R23, R24), and the build is signed off
+the top flat with its partitions (R23, R25), and the build is signed off
 again.
 
 Release 1.3

@@ -351,7 +351,7 @@ that carries 32 carriers.
      - 32 carriers, after synthesis (R22)
      - 32 carriers, routed (R22)
      - 16 carriers, after synthesis (R23)
-     - 16 carriers, routed (R24)
+     - 16 carriers, routed (R25)
    * - partition (each)
      - 26,000
      - 18,058

@@ -6,7 +6,7 @@ and ``chest16``) from its first synthesis to a full ``make signoff
 LANES=1`` in the working build, and the 32-carrier build once through
 ``make signoff`` in a clean clone of ``b7d07a6``, to find what the shared
 changes of release 1.4 do to it. Every fix below went into the commit
-that release 1.4 is built from (R24).
+that release 1.4 is built from (R24, R25).
 
 First synthesis and size
 ------------------------
