@@ -244,3 +244,13 @@ Runs
      - 0
      - 2,053 / 5,509; 2,971 / 7,074
      - ``r23_sixteen_carrier.rst``
+   * - R24
+     - all four
+     - release 1.4's first build at ``5b9961d`` (both make signoff runs from one clean checkout), SIGNOFF PASS at all four levels, partitions' release runs passing; the 16-carrier flat timing failed
+     - +27.5 (tracker), +30.7 (chest), +28.4 (tracker16), +32.7 (chest16)
+     - 0
+     - +8.3 (tracker), +2.6 (chest), +8.0 (tracker16), +5.2 (chest16); flat 16: -2.0 (fixed in the check)
+     - 0
+     - 0
+     - 2,972 / 7,010; 2,053 / 5,490
+     - ``r24_release_1_4_first.rst``
