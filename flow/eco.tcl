@@ -56,6 +56,31 @@ proc unbuffered_inputs {} {
   return $found
 }
 
+# Clock buffers whose net gives a register or gate pin a slower edge than
+# the leaves' limit on the extracted wires, where a larger size is left. A
+# gate's 48 registers on one BUFx16f took 50.9 ps at SS at the 32-carrier
+# top of R24, which the tree builder had held to its aim on estimated
+# wires.
+proc slow_clock_buffers {} {
+  global clock_buffers cts_sink_slew
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $clock_buffers] - 1 || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $cts_sink_slew} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # STARTING POINT
 stage_reports eco_start
 
@@ -65,10 +90,20 @@ stage_reports eco_start
 set block [ord::get_db_block]
 set added_total 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # The clock slews are read on the wires as the final parasitics give
+  # them, which the session's own timing extraction put at half their
+  # slew on that gate's long net.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/eco_round.spef
+  read_spef $build_dir/eco_round.spef
+  set slow_clocks [slow_clock_buffers]
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
   lassign [state] setup hold limits
   puts [format "eco: round %d, setup %.2f ps, hold %.2f ps, %d limit violations" $round $setup $hold $limits]
   set unbuffered [unbuffered_inputs]
-  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0 && ![llength $unbuffered]} break
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0 && ![llength $unbuffered] &&
+      ![llength $slow_clocks]} break
 
   # OPEN THE LAYOUT
   remove_fillers
@@ -88,6 +123,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # target, so that the extracted wires of the new cells leave them met.
     repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
       -hold_beyond [expr {$eco_hold_target - $eco_hold_margin}]
+  }
+
+  # Each slow clock buffer takes the next size.
+  foreach inst $slow_clocks {
+    set master [[$inst getMaster] getName]
+    set larger [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $master] + 1}]]
+    replace_cell [get_cells [$inst getName]] $larger
+    puts "eco: round $round, clock buffer [$inst getName] from $master to $larger"
   }
 
   # Each such port gets a buffer of its own in front of all its loads.
