@@ -6,8 +6,10 @@ The first build of release 1.4: one clean checkout of ``5b9961d``, with
 ``make signoff LANES=1 SIGNOFF_FLAGS=--record`` for the 16-carrier build
 started ten minutes later beside it. All four levels gave SIGNOFF PASS,
 and the release runs of both partitions passed. One own check failed,
-the 16-carrier flat timing, so this build is not the release. R25 is
-release 1.4, built the same way from the commit that fixes the check.
+the 16-carrier flat timing, and the 32-carrier top's clock slew passed
+the specification's 60 ps but missed release 1.3's aim of 50 ps, so this
+build is not the release. R25 is release 1.4, built the same way from
+the commit that fixes both.
 
 Sign-off
 --------
@@ -90,5 +92,31 @@ does. On this build the fixed session gave:
 The 32-carrier flat timing had passed in every mode and corner, so the
 fault showed only where the partitions' registers pulled the mean
 furthest. The other own checks of the 16-carrier build passed, and its
-views read back within 2.74 ps. The 32-carrier own checks were stopped
-part-way, once R25 had started; those that ran passed.
+views read back within 3.01 ps.
+
+The 32-carrier clock slew
+-------------------------
+
+The own clock-slew check passed at every pin against 60 ps, but its worst
+pin at SS read 50.9 ps, over the 50 ps that release 1.3 holds its
+figures to (R22: 43.7 ps)::
+
+    clock-slew: chest func SS 28760 pins, worst 50.9 ps at u_skew3.hold_q[1][24]$_DFFE_PP_/CLK
+      (SDFHx1_ASAP7_75t_L, clk), sinks 50.9 ps, limit 60 ps: PASS
+
+The 27 pins over 46 ps all hang on one net, a clock gate's 48 registers
+of ``u_skew3.hold_q`` behind one BUFx16f with 70 um of wire (33 fF). The
+tree builder holds such nets to its aim on estimated wires, and the ECO,
+which times on its session's own extraction, saw 25 ps there, while the
+router's written parasitics and sign-off's own SS extraction both give
+about 50 ps. A scratch ECO that reads the clock slews on the written
+parasitics and gives that buffer the next size (BUFx24) took the pin to
+49.6 ps after routing, with setup +31.1 ps and hold +4.2 ps in the flow,
+and left the 16-carrier top unchanged to the byte. That is the ECO of
+R25.
+
+The other 32-carrier figures that ran passed: sign-off as above, the
+chains, straps, four-state simulation, scan shift, idle 4.69% of full
+load, flat timing (hold +4.2 ps at shift FF), shift-edge separation
+1,760.5 ps (release 1.3's aim 1,750 ps) and ``scan_en``. The drop and
+shift-window checks were stopped when R25 started.

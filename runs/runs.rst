@@ -246,7 +246,7 @@ Runs
      - ``r23_sixteen_carrier.rst``
    * - R24
      - all four
-     - release 1.4's first build at ``5b9961d`` (both make signoff runs from one clean checkout), SIGNOFF PASS at all four levels, partitions' release runs passing; the 16-carrier flat timing failed
+     - release 1.4's first build at ``5b9961d`` (both make signoff runs from one clean checkout), SIGNOFF PASS at all four levels, partitions' release runs passing; the 16-carrier flat timing failed and the 32-carrier top's clock slew (50.9 ps at SS) missed release 1.3's aim
      - +27.5 (tracker), +30.7 (chest), +28.4 (tracker16), +32.7 (chest16)
      - 0
      - +8.3 (tracker), +2.6 (chest), +8.0 (tracker16), +5.2 (chest16); flat 16: -2.0 (fixed in the check)
