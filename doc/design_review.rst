@@ -540,3 +540,19 @@ which no reading of the plan had.
      - minor
      - A one-lane extra bench sends such sequences to every carrier.
      - the mutants of ``chest16`` (R25)
+   * - E8
+     - With the renamed macros the 32-carrier top's layout moves, and one
+       clock gate's 48 registers on a single buffer reach 50.9 ps at SS,
+       over release 1.3's 50 ps. The ECO's own extraction saw half that.
+     - moderate
+     - The ECO reads the clock slews on the written parasitics and sizes up
+       a buffer whose net passes the leaves' limit.
+     - the own clock-slew check at ``chest`` (R24, R25)
+   * - E9
+     - Flat, the partitions' registers join the mean clock arrival that
+       the port budgets count from, which moved the 16-carrier top's
+       reference 11 ps early and failed its flat hold at func FF by 2 ps.
+     - moderate
+     - The flat session chooses the reference among the top's own
+       registers, as the hierarchical timing does.
+     - the own flat timing of both builds (R24, R25)

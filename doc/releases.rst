@@ -72,6 +72,11 @@ What changed for both builds:
   (R23, design review E1 and E2).
 - The ECO gives each hold end that repair leaves under its margin a
   buffer at its pin (R23, design review E5).
+- The ECO reads the clock slews on the written parasitics and gives a
+  clock buffer the next size where its net passes the leaves' limit of
+  48 ps (R24, design review E8).
+- Flat timing keeps the port budgets' reference at the top's own
+  registers (R24, design review E9).
 - The 32-carrier top's bump feed points are generated again from its
   floorplan, and an own check compares each top's configuration with its
   floorplan's feed points (R23, design review E6).
