@@ -14,7 +14,7 @@ A second product, the 16-carrier build (levels ``chest16`` and
 ``tracker16``), comes from the same sources with one antenna lane. It has
 the same ports, clocks, modes and budgets, and only ``scan_in`` and
 ``scan_out`` are wider by one bit. Its die is 260.1 x 162.5 um
-(42,271 um2) with @@16:routed_cells_all@@ standard cells
+(42,271 um2) with 84,662 standard cells
 (R25) and 16 memories of 128x64: two for each skew buffer, stacked
 in the west column, and two in each partition. Where the two builds
 differ, the sections below give both.
@@ -24,10 +24,12 @@ it. Port meanings and registers are in *Helvite-CHEST interface*, and the
 outcome of every meeting of requests in its section *Where requests meet*.
 The arithmetic and the derivation of the sizes are in *Helvite-CHEST
 specification*. Figures name the run record they come from. The
-32-carrier figures are those of release 1.3 (R22), and release 1.4
-replaces them with those of run record R25 where its layout
-changed. Timing and power that pass through the memories rest on
-their typical-only Liberty views, so they are marked as estimates.
+32-carrier figures here are those of release 1.3 (R22). Release 1.4
+rebuilt the 32-carrier block with two macro scopes renamed and one clock
+buffer sized up, and its figures (R25), which the README gives, stay
+within a few picoseconds and a few tenths of a percent of these. Timing
+and power that pass through the memories rest on their typical-only
+Liberty views, so they are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -120,13 +122,13 @@ derate on cells and wires (10% on the memories).
      - setup +22.0 ps (func SS), hold +3.7 ps (shift FF)
      - R22
    * - 16-carrier top, its partitions by their views
-     - @@16:timing_top@@
+     - setup +32.7 ps (func SS), hold +5.2 ps (capture FF)
      - R25
    * - 16-carrier partition
-     - @@16:timing_partition@@
+     - setup +28.4 ps (func SS), hold +8.0 ps (FF)
      - R25
    * - 16-carrier, flat across the hierarchy
-     - @@16:timing_flat@@
+     - setup +22.3 ps (func SS), hold +6.2 ps (FF)
      - R25
 
 Clocks and modes
@@ -270,7 +272,7 @@ Scan
 ----
 
 The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
-16-carrier block 69 chains of @@16:chain_lengths@@ flops (R25).
+16-carrier block 69 chains of 271 to 274 flops (R25).
 ``scan_in`` and ``scan_out`` are 67 bits wide in the 32-carrier build and
 69 bits in the 16-carrier build, with their pins on the south edge.
 
@@ -294,7 +296,7 @@ The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
      - 32 to 67
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
-       @@16:lockup_latches@@ in all
+       3 in all
 
 Chains are stitched one clock gate at a time, so a chain passes between
 the flops of two gates only a few times (158 such steps at the top, R19),
@@ -314,7 +316,7 @@ once per flop, and the pattern generator must take each chain's parity from
 its length. No chain ends on the first stage of a synchronizer.
 
 A load of the longest chain takes 356 shift cycles, or 3.56 us at
-100 MHz, in the 32-carrier build, and @@16:longest_chain@@ shift cycles in
+100 MHz, in the 32-carrier build, and 274 shift cycles in
 the 16-carrier build.
 
 Scan enable
@@ -374,7 +376,7 @@ A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
 it, and the top meets that. The window leaves 357 ps of setup at the
 top's flops and SRAM gates and 405 ps of hold at the partitions (worst of
 SS and FF, R22). In the 16-carrier build the arrivals are
-@@16:scan_en_arrival@@ and the window leaves @@16:scan_en_margins@@
+0.46 to 7.35 ns after the partitions' clock edges (FF and SS) and the window leaves 341 ps of setup at the top's flops and SRAM gates and 383 ps of hold at the partitions
 (R25).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
@@ -465,22 +467,22 @@ memories' typical views and are estimates.
    * - 16-carrier top grid
      - 2.0%
      - workload
-     - @@16:ir_top@@
+     - VDD 1.16%, VSS 1.80%
      - R25
    * - 16-carrier partition grid
      - 0.4%
      - workload
-     - @@16:ir_partition@@
+     - VDD 0.18%, VSS 0.15%
      - R25
    * - 16-carrier, bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - @@16:ir_hierarchy@@
+     - 1.84%, top VSS
      - R25
    * - 16-carrier, each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - @@16:shift_window@@
+     - 1.32% worst (P2 window)
      - R25
 
 .. list-table:: Power (32 carriers unless named)
@@ -515,23 +517,23 @@ memories' typical views and are estimates.
      - SS
      - R22
    * - 16-carrier, idle, standard cells
-     - @@16:idle_power@@
+     - 1.40 mW
      - SS
      - R25
    * - 16-carrier, full load, standard cells
-     - @@16:full_load_power@@
+     - 25.99 mW
      - SS
      - R25
    * - 16-carrier, workload, standard cells (sign-off)
-     - @@16:stdcell_power@@
+     - partition 4.583 mW, top 11.426 mW
      - TT
      - R25
    * - 16-carrier, workload, whole block with memories (estimate)
-     - @@16:block_power@@
+     - 71.71 mW
      - TT
      - R25
    * - 16-carrier, shift windows of the five scan clocks
-     - @@16:shift_window_power@@
+     - 30.98, 13.39, 20.75, 13.43 and 13.39 mW over 2.0 ns
      - SS
      - R25
 
@@ -638,7 +640,7 @@ and a missing scan arc.
      - 1.01 ps (``scan_in[48]`` hold)
      - pass
 
-The 16-carrier views read back within @@16:views_readback@@
+The 16-carrier views read back within 3.01 ps
 (R25).
 
 The figures are the largest difference between the wrapper and the top's

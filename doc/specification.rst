@@ -357,24 +357,24 @@ that carries 32 carriers.
      - 18,058
      - 20,036
      - 12,498
-     - @@16:routed_cells_partition@@
+     - 14,038
    * - top, own logic
      - 14,000
      - 30,064
      - 37,459
      - 22,573
-     - @@16:routed_cells_top@@
+     - 28,510
    * - all levels
      - 118,000
      - 102,296
      - 117,603
      - 72,565
-     - @@16:routed_cells_all@@
+     - 84,662
 
-Where the 32-carrier layout of release 1.4 differs from R22's, its counts
-(@@32:cells@@) replace R22's here. The sign-off limit on each level's
-cells is twice its planned size in the 32-carrier build. The 16-carrier limits are 25,000 cells for the partition
-and 46,000 for the top.
+Release 1.4's 32-carrier layout (R25) has 20,399 cells in each partition
+and 36,688 at the top, 118,284 in all. The sign-off limit on each level's
+cells is twice its planned size in the 32-carrier build. The 16-carrier
+limits are 25,000 cells for the partition and 46,000 for the top.
 
 Floorplan
 ---------
