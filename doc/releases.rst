@@ -19,12 +19,17 @@ Release 1.4
 -----------
 
 Release 1.4 adds the 16-carrier build from the same sources as the
-32-carrier one. It is not yet signed off. It is to be the build of commit
-``5b9961d``, with ``make signoff`` giving the 32-carrier
-figures (run record R25) and ``make signoff LANES=1`` the
-16-carrier figures (run record R25). The release runs gave
-@@32:release_runs@@ for the 32-carrier levels and @@16:release_runs@@ for
-the 16-carrier levels.
+32-carrier one. It is the build of commit ``b3ca5d0`` (run record R25):
+one clean checkout, with ``make signoff`` for the 32-carrier build and
+``make signoff LANES=1`` for the 16-carrier build, gave SIGNOFF PASS at
+``tracker``, ``chest``, ``tracker16`` and ``chest16``, and every own
+check, both sets of hand-off views and their read-back passed.
+``signoff run --release`` on that build gave SIGNOFF PASS at all four
+levels. The RTL of both builds is frozen at ``5fc3a4c``, the last RTL
+change before the first full pass of the 16-carrier build (R23). The
+first build of the release, at ``5b9961d`` (R24), passed sign-off at all
+four levels but failed the 16-carrier flat timing and missed release
+1.3's clock-slew aim at the 32-carrier top, and R25 carries the fixes.
 
 What changed for the 16-carrier build:
 
@@ -315,14 +320,23 @@ release 1.4.
   abstracts and Liberty views could not be read together without
   renaming.
 - At one lane each skew buffer is two macros stacked in the west column,
-  the first by instance name on top and 4 um (two halos) apart, so the
-  column holds eight macros. The planned 5 x 3 bump array puts one VSS
-  bump under that column (design review, D3), and the stack's drop and its
-  routing to the array are unmeasured until the first 16-carrier layout.
-- The 16-carrier build has no die goal in its configuration until its
-  first floorplan (design review, D4), and its grid pitch and bump phase
-  are still those of the 32-carrier build until they are derived from its
-  own power (specification, The 16-carrier build).
+  at the column's ends, so the west column holds eight macros over one
+  bump of the seven-bump rail. The bump array sits 16.2 um west of the
+  centre to serve them, and the 16-carrier top's VSS drop at workload is
+  1.80% against 2.0% (R25), the nearest of its figures to a limit. The
+  move was chosen from four own drop solves on one layout, not from a
+  search, and the stacks were not moved toward the bump.
+- The 32-carrier top's clock slew is 49.6 ps at SS against release 1.3's
+  aim of 50 ps, on one gate's 48 registers behind the largest clock
+  buffer, and its shift-edge separation is 1,760.5 ps against the aim of
+  1,750 ps (R25). Both lost margin when the renamed macros moved the
+  layout.
+- The ECO times on its session's own extraction, which gave a long clock
+  net half the slew that the written parasitics and sign-off's extraction
+  give (R24). Only the clock-slew step reads the written parasitics.
+- The 16-carrier partition's ECO added 171 hold cells and the 32-carrier
+  partition's 292, since their routed hold fell under the 2 ps margin and
+  the repair pads ends to 6 ps. The tops' ECOs added none.
 - The project's model of the fakeram7_128x64 is written from the macro's
   view, because the kit's Verilog for it is an empty stub. The bench at one
   lane therefore checks the design against our reading of the macro, not
@@ -340,17 +354,22 @@ release 1.4.
   that the grid generator drops elsewhere at a halo's edge is still found
   only by the drop checks. The generator gives no warning that the flow
   reads.
-- ``make ci`` builds and checks the 32-carrier levels only. The 16-carrier
-  build is checked by its own ``make signoff LANES=1``.
+- ``make ci`` runs the bench with coverage and mutants at both lane
+  counts, but the layout steps (placement, equivalence, early sign-off,
+  floorplan check) for the 32-carrier levels only. The 16-carrier layout
+  is checked by its own ``make signoff LANES=1``.
+- Flat timing chooses the port budgets' reference among the top's own
+  registers with a copy of the constraints' rule in the flat session
+  (R24), which leans on the sign-off helper's internal list of register
+  arrivals.
 
 The weaknesses carried from earlier releases:
 
 - Hold margins are thinner than in release 1.2, because the layout stages
-  no longer pad hold and the ECO aims only 6 ps past its 2 ps margin:
-  +2.3 ps at the top in shift at FF (from ``scan_in[25]`` into partition
-  3, the boundary that the specification names as the hardest hold in
-  shift), +3.3 ps in the partition (from ``est_data[119]``) and +3.7 ps
-  flat in shift at FF, each on top of the 8 ps hold uncertainty (R22).
+  no longer pad hold and the ECO aims only 6 ps past its 2 ps margin. In
+  release 1.4 the 32-carrier top keeps +2.6 ps at FF, the 16-carrier top
+  +5.2 ps and the partitions +8.3 and +8.0 ps, each on top of the 8 ps
+  hold uncertainty (R25).
 - In R10 and before, sign-off's STA timed no flop behind a clock gate in
   shift, because ``scan_en`` held at 1 by case analysis makes STA drop the
   rising arc of the kit's clock gate. Shift is now timed with ``scan_en``

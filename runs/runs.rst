@@ -254,3 +254,13 @@ Runs
      - 0
      - 2,972 / 7,010; 2,053 / 5,490
      - ``r24_release_1_4_first.rst``
+   * - R25
+     - all four
+     - release 1.4 at ``b3ca5d0``: make signoff of both builds from one clean checkout, SIGNOFF PASS at all four levels, every own check and both sets of views passing, release runs passing
+     - +27.5 (tracker), +30.5 (chest), +22.1 (flat); +28.4 (tracker16), +32.7 (chest16), +22.3 (flat 16)
+     - 0
+     - +8.3, +2.6, +4.2 (flat); +8.0, +5.2, +6.2 (flat 16)
+     - 0
+     - 0
+     - 2,972 / 7,010; 2,053 / 5,490
+     - ``r25_release_1_4.rst``
