@@ -360,8 +360,8 @@ release 1.4.
   is checked by its own ``make signoff LANES=1``.
 - Flat timing chooses the port budgets' reference among the top's own
   registers with a copy of the constraints' rule in the flat session
-  (R24), which leans on the sign-off helper's internal list of register
-  arrivals.
+  (R24), and takes the register arrivals from the sign-off command's own
+  SDC procedures.
 
 The weaknesses carried from earlier releases:
 
