@@ -22,7 +22,7 @@ CHEST_DESIGN := $(if $(SUFFIX),designs/$(C).json,design.json)
 TRACKER_RTL ?= $(call rtl_files,$(TRACKER_DESIGN))
 CHEST_RTL ?= $(call rtl_files,$(CHEST_DESIGN))
 
-FLOW_COMMON = flow/setup.tcl flow/tracker.tcl flow/chest.tcl tools/pnr_hooks.tcl
+FLOW_COMMON = flow/setup.tcl flow/tracker.tcl flow/chest.tcl flow/spares.tcl tools/pnr_hooks.tcl
 TRACKER_SDC = constraints/tracker_common.sdc constraints/tracker_flow.sdc
 CHEST_SDC = constraints/chest_common.sdc constraints/chest_flow.sdc
 MODE_SDC = constraints/$(1)_common.sdc $(foreach mode,func shift capture flow,constraints/$(1)_$(mode).sdc)

@@ -84,6 +84,14 @@ set sync_first_stages [list {*.meta\[*\]*} {*.stages\[0\]*}]
 set ring_clock_root *u_mux_ring*
 set lockup_cell DLLx1_ASAP7_75t_L
 
+# SPARES
+# The ring, the step map and the merge are the top's control logic, and its
+# hold ends crowd at the partitions' scan and port paths (R25's census), so
+# both get spare groups at half the spacing (Helvite-CHEST specification,
+# Spare cells).
+set spare_dense_units {u_ring u_doppler u_merge}
+set spare_dense_band 10.0               ;# um round each partition
+
 # CLOCK TREE
 set cts_max_skew 30                     ;# ps
 # Trunk wires longer than this gave 105 ps of slew on global routes.

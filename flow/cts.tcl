@@ -168,7 +168,7 @@ clock_tree_synthesis -max_skew $cts_max_skew -buf_list $clock_buffers -no_gate_c
 set block [ord::get_db_block]
 set mended 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} continue
   set net [[$gate findITerm GCLK] getNet]
   set buffered 0
   foreach iterm [$net getITerms] {

@@ -60,6 +60,10 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_$first_vt
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -density $place_density -timing_driven
 
+# SPARES
+# Created once the design has its places, and legalized with it below.
+insert_spares
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -68,6 +72,11 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
+
+# The spares stay where legalization put them: later legalizations move no
+# FIRM cell, and each later stage checks them against this record.
+foreach inst [spare_instances] { $inst setPlacementStatus FIRM }
+record_spares $build_dir/spares.txt
 
 # REPORTS
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ proc recovery_candidates {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[$master isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} continue
     if {[regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} continue
     set clock 0

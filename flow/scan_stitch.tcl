@@ -114,7 +114,8 @@ proc port_index {name} {
 # its own second stage.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  # Spares stay out of the chains, by name.
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { lappend flops $inst }
 }
 set followers {}
 # Names are matched without the backslashes that escape their brackets.

@@ -25,6 +25,7 @@ set srams [expr {$lanes == 2 ? {fakeram_256x64 fakeram_256x128} : {fakeram7_128x
 set store_sram [lindex $srams 0]
 set skew_sram [lindex $srams end]
 source flow/[regsub {16$} $level ""].tcl
+source flow/spares.tcl
 set_thread_count 4
 
 set vts {L R SL}                        ;# the first gives flops and clock buffers
@@ -143,8 +144,10 @@ proc read_modes {modes} {
   }
 }
 
+# Every stage after placement ends with the spare check (flow/spares.tcl).
 proc write_stage {name} {
   global build_dir
+  if {$name ne "floorplan"} { check_spares $build_dir/spares.txt }
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
 }

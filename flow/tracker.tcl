@@ -37,6 +37,14 @@ set max_chain_length 400
 set scan_enable_fanout 24
 set sync_first_stages {}
 
+# SPARES
+# The partition's update loop is its control logic, and its hold ends
+# crowd at its ports along the core's edges (R25's census), so both get
+# spare groups at half the spacing (Helvite-CHEST specification, Spare
+# cells).
+set spare_dense_units {u_update}
+set spare_dense_band 10.0               ;# um in from the core's edges
+
 # CLOCK TREE
 # LVT buffers, as for the flops, keep the tree short and the OCV share of its
 # latency small.
