@@ -91,6 +91,11 @@ set lockup_cell DLLx1_ASAP7_75t_L
 # Spare cells).
 set spare_dense_units {u_ring u_doppler u_merge}
 set spare_dense_band 10.0               ;# um round each partition
+# The top's row area is strips round the partitions and macros, where the
+# reach alone takes about 45 groups at one lane. A dense lattice at a
+# spacing of reach / 1.414 costs no group beyond that, and one at half the
+# reach would add 13 (R26).
+set spare_dense_factor 1.414
 
 # CLOCK TREE
 set cts_max_skew 30                     ;# ps

@@ -37,10 +37,6 @@ set spare_clocked {flop gate}
 # serves, measured as a router measures, along x and y. The specification
 # derives it from the delay that such a wire adds to an ECO net at SS.
 set spare_reach 25.0
-# The grid: groups on a staggered lattice whose every point of the plane
-# lies within the reach (rows of groups 'reach' apart, each row at twice
-# the reach and shifted by the reach against the next), and at half that
-# spacing in the dense areas.
 set spare_row_width 2.2                 ;# um of cells in each row of a group
 set spare_bin 1.0                       ;# um, the raster of the free area
 
@@ -52,11 +48,13 @@ proc spare_master {master} {
 }
 
 # FREE AREA
-# A raster of the core: a bin is free when its centre lies in a row and
-# outside every macro or partition with its halo, and outside every
-# placement blockage.
+# A raster of the core. A bin is row area when its centre lies in a row and
+# outside every macro or partition with its halo, and these bins must lie
+# within the reach of a group. A group goes only where the bins are free,
+# that is row area outside the placement blockages (the half-density strips
+# at the macros' pins, which the routes to the pins need).
 proc spare_free_area {} {
-  global spare_bin spare_free spare_nx spare_ny spare_x0 spare_y0 macro_halo
+  global spare_bin spare_free spare_rows spare_nx spare_ny spare_x0 spare_y0 macro_halo
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -79,6 +77,8 @@ proc spare_free_area {} {
     spare_mark [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
                [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}] 0
   }
+  array unset spare_rows
+  array set spare_rows [array get spare_free]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     spare_mark [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
@@ -100,12 +100,14 @@ proc spare_mark {x0 y0 x1 y1 value} {
   }
 }
 
-# A group fits where every bin of its footprint is free.
-proc spare_fits {i j} {
-  global spare_free spare_foot_w spare_foot_h
+# A group fits where every bin of its footprint is free, or, as a last
+# resort, row area.
+proc spare_fits {i j {area spare_free}} {
+  global spare_foot_w spare_foot_h
+  upvar #0 $area bins
   for {set di [expr {-$spare_foot_w}]} {$di <= $spare_foot_w} {incr di} {
     for {set dj [expr {-$spare_foot_h}]} {$dj <= $spare_foot_h} {incr dj} {
-      if {![info exists spare_free([expr {$i + $di}],[expr {$j + $dj}])]} { return 0 }
+      if {![info exists bins([expr {$i + $di}],[expr {$j + $dj}])]} { return 0 }
     }
   }
   return 1
@@ -176,66 +178,64 @@ proc spare_in_boxes {x y boxes} {
 }
 
 # THE GRID
-# Lattice points at the reach's spacing, and at half of it in the dense
-# areas, each moved to the nearest place where a group fits. Then every
-# free bin is checked against the reach, and a bin left out gets a group
-# at the nearest fitting place, until none is left or none fits.
+# Groups first on a lattice in the dense areas, at the reach's spacing
+# divided by spare_dense_factor, each moved to the nearest place where a
+# group fits. Then groups are added where they bring the most row area
+# within the reach (scripts/spare_cover.py), until all of it is or no
+# place would add any. Row area that no free place reaches takes a group in
+# a pin strip: between the 32-carrier top's skew macros 500 um2 of rows lie
+# out of reach otherwise.
 proc spare_grid {} {
-  global spare_reach spare_bin spare_free spare_nx spare_ny spare_x0 spare_y0 spare_foot_w spare_foot_h \
-         spare_group_width spare_group_rows
+  global spare_reach spare_bin spare_free spare_rows spare_nx spare_ny spare_x0 spare_y0 spare_foot_w spare_foot_h \
+         spare_group_width spare_group_rows spare_dense_factor build_dir
   spare_free_area
   set row_height 0.27
   set spare_foot_w [expr {int(ceil($spare_group_width / 2.0 / $spare_bin))}]
   set spare_foot_h [expr {int(ceil($spare_group_rows * $row_height / 2.0 / $spare_bin))}]
   set dense [spare_dense_boxes]
   set groups {}
-  foreach {spacing in_dense} [list $spare_reach 0 [expr {$spare_reach / 2.0}] 1] {
-    set width [expr {$spare_nx * $spare_bin}]
-    set height [expr {$spare_ny * $spare_bin}]
-    for {set row 0} {$row * $spacing <= $height} {incr row} {
-      set y [expr {$spacing / 2.0 + $row * $spacing}]
-      set shift [expr {($row % 2) * $spacing}]
-      for {set x [expr {$spacing / 2.0 + $shift}]} {$x <= $width} {set x [expr {$x + 2 * $spacing}]} {
-        set px [expr {$spare_x0 + $x}]
-        set py [expr {$spare_y0 + $y}]
-        if {$in_dense && ![spare_in_boxes $px $py $dense]} continue
-        set fit [spare_nearest_fit [expr {int($x / $spare_bin)}] [expr {int($y / $spare_bin)}] \
-                   [expr {int($spacing / 2.0 / $spare_bin)}]]
-        if {![llength $fit]} continue
-        # A dense point next to a group already there adds nothing.
-        set near 0
-        foreach group $groups {
-          lassign $group gi gj
-          if {abs($gi - [lindex $fit 0]) + abs($gj - [lindex $fit 1]) < $spacing / $spare_bin / 2.0} { set near 1; break }
-        }
-        if {!$near} { lappend groups [list {*}$fit [expr {$in_dense ? "dense" : "grid"}]] }
-      }
+  set spacing [expr {$spare_reach / $spare_dense_factor}]
+  set width [expr {$spare_nx * $spare_bin}]
+  set height [expr {$spare_ny * $spare_bin}]
+  for {set row 0} {$row * $spacing <= $height} {incr row} {
+    set y [expr {$spacing / 2.0 + $row * $spacing}]
+    set shift [expr {($row % 2) * $spacing}]
+    for {set x [expr {$spacing / 2.0 + $shift}]} {$x <= $width} {set x [expr {$x + 2 * $spacing}]} {
+      if {![spare_in_boxes [expr {$spare_x0 + $x}] [expr {$spare_y0 + $y}] $dense]} continue
+      set fit [spare_nearest_fit [expr {int($x / $spare_bin)}] [expr {int($y / $spare_bin)}] \
+                 [expr {int($spacing / 2.0 / $spare_bin)}]]
+      if {[llength $fit] && $fit ni $groups} { lappend groups $fit }
     }
   }
-  # Coverage, along x and y as routes run.
-  set reach_bins [expr {$spare_reach / $spare_bin}]
-  set added 0
-  set unreachable 0
-  foreach key [lsort -dictionary [array names spare_free]] {
+  set dense_groups [llength $groups]
+
+  set file $build_dir/spare_bins.txt
+  set channel [open $file w]
+  foreach key [array names spare_rows] {
     lassign [split $key ,] i j
-    set covered 0
-    foreach group $groups {
-      if {abs([lindex $group 0] - $i) + abs([lindex $group 1] - $j) <= $reach_bins} { set covered 1; break }
-    }
-    if {$covered} continue
-    set fit [spare_nearest_fit $i $j [expr {int($reach_bins)}]]
-    if {[llength $fit]} {
-      lappend groups [list {*}$fit reach]
-      incr added
-    } else {
-      incr unreachable
+    puts $channel "free $i $j"
+    if {[spare_fits $i $j]} {
+      puts $channel "fit $i $j"
+    } elseif {[spare_fits $i $j spare_rows]} {
+      puts $channel "strip $i $j"
     }
   }
-  set ::spare_grid_report [list free_um2 [expr {[array size spare_free] * $spare_bin * $spare_bin}] \
-    groups [llength $groups] dense_boxes [llength $dense] added_for_reach $added unreachable_bins $unreachable]
+  foreach group $groups { puts $channel "group [join $group]" }
+  close $channel
+  set unreachable ""
+  foreach line [split [exec python3 scripts/spare_cover.py $file [expr {int($spare_reach / $spare_bin)}]] \n] {
+    switch [lindex $line 0] {
+      group { lappend groups [lrange $line 1 2] }
+      unreachable { set unreachable [lindex $line 1] }
+    }
+  }
+  if {$unreachable eq ""} { error "spares: no answer from the cover" }
+  set ::spare_grid_report [list row_um2 [expr {[array size spare_rows] * $spare_bin * $spare_bin}] \
+    groups [llength $groups] dense $dense_groups reach [expr {[llength $groups] - $dense_groups}] \
+    unreachable_um2 [expr {$unreachable * $spare_bin * $spare_bin}]]
   return [lmap group $groups {
-    lassign $group i j origin
-    list [expr {$spare_x0 + ($i + 0.5) * $spare_bin}] [expr {$spare_y0 + ($j + 0.5) * $spare_bin}] $origin
+    lassign $group i j
+    list [expr {$spare_x0 + ($i + 0.5) * $spare_bin}] [expr {$spare_y0 + ($j + 0.5) * $spare_bin}]
   }]
 }
 
@@ -282,7 +282,7 @@ proc insert_spares {} {
   set index 0
   set cells 0
   foreach point $points {
-    lassign $point px py origin
+    lassign $point px py
     set group [format "spare_g%03d" $index]
     set tie_net [odb::dbNet_create $block ${group}_lo]
     $tie_net setSigType SIGNAL

@@ -44,6 +44,7 @@ set sync_first_stages {}
 # cells).
 set spare_dense_units {u_update}
 set spare_dense_band 10.0               ;# um in from the core's edges
+set spare_dense_factor 2.0              ;# reach over the dense lattice's spacing
 
 # CLOCK TREE
 # LVT buffers, as for the flops, keep the tree short and the OCV share of its
