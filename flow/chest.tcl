@@ -85,15 +85,16 @@ set ring_clock_root *u_mux_ring*
 set lockup_cell DLLx1_ASAP7_75t_L
 
 # SPARES
-# The ring, the step map and the merge are the top's control logic, and its
-# hold ends crowd at the partitions' scan and port paths (R25's census), so
-# both get spare groups at half the spacing (Helvite-CHEST specification,
-# Spare cells).
-set spare_dense_units {u_ring u_doppler u_merge}
+# The ring, the step map and the merge are the top's control logic. Of the
+# 48 ends under 10 ps of hold at FF in R25, 27 lay in the skew buffers, at
+# their macros' pins, 11 in the merge, and the rest at the partitions'
+# pins. These units and a band round each partition get spare groups at a
+# closer spacing (Helvite-CHEST specification, Spare cells).
+set spare_dense_units {u_ring u_doppler u_merge u_skew0 u_skew1 u_skew2 u_skew3}
 set spare_dense_band 10.0               ;# um round each partition
 # The top's row area is strips round the partitions and macros, where the
 # reach alone takes about 45 groups at one lane. A dense lattice at a
-# spacing of reach / 1.414 costs no group beyond that, and one at half the
+# spacing of reach / 1.414 adds few groups beyond that, and one at half the
 # reach would add 13 (R26).
 set spare_dense_factor 1.414
 
