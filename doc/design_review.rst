@@ -556,3 +556,89 @@ which no reading of the plan had.
      - The flat session chooses the reference among the top's own
        registers, as the hierarchical timing does.
      - the own flat timing of both builds (R24, R25)
+
+Seventh table: spare cells and metal-only changes of release 1.5
+----------------------------------------------------------------
+
+The plan's section on spare cells and metal-only changes, as first
+written, was read for what fails at limits, errors and mode changes and
+against the budgets. Its first version gated the top's LLR register banks
+with spare clock gates as the first change. G2 to G5 removed that change,
+and the stage is qualified with change files instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Spare flops set dont_touch stop the tree builder, at every level of
+       both builds.
+     - serious
+     - Only the logic kinds and the tie cells are dont_touch. The flop and
+       the clock gate are free, with their clock pins tied low, the stitch
+       and the clock stages skip every ``spare_*`` cell by name, and every
+       stage after placement checks each spare's master, place and ties.
+     - the spare check at every stage of all four levels, seen to fail on
+       a resized and a moved spare (R26)
+   * - G2
+     - One spare clock gate of the ``clock_gate`` size on a 67-flop bank
+       gives about 150 ps of transition at SS before any wire, against
+       60 ps at every pin and 49.6 ps already at the 32-carrier top, and
+       the stage may not resize or add cells.
+     - serious
+     - The LLR gating change is dropped, and the stage is qualified on
+       changes sized to the spares.
+     - change A's clock buffer and change B (R28)
+   * - G3
+     - Gating a bank delays its capture clock by about 25 ps at FF, so
+       the ``soft_*`` paths from the partitions and the scan steps into it
+       fail hold, one hold spare an end, with few groups in reach.
+     - serious
+     - The grid is denser where release 1.4's hold census puts the thin
+       hold ends (the top's skew buffers and merge, and a band round each
+       partition), and change A measures how many ends the spares in reach
+       can take.
+     - change A on both tops (R28)
+   * - G4
+     - The merge's output banks are the LLR ports' registers, and a gate
+       adds 45 to 60 ps at SS to their clock, against sign-off's
+       port-register arrival check and the 500 ps output budget, with no
+       setup repair in the stage.
+     - serious
+     - No change gates port registers. Dropping the change covers it.
+     - G2's fix
+   * - G5
+     - The banks run on ``core_gated_clk`` behind the top's root gate,
+       which is closed at idle, so the change saved nothing at idle and
+       about 0.1 mW at workload.
+     - serious
+     - The change is dropped.
+     - G2's fix
+   * - G6
+     - The ``[frozen]`` start is the base rebuilt in the same run, which
+       proves a metal-only change against the rebuild, not the released
+       base.
+     - minor
+     - A digest of the base's masters, places, orientations and fill is
+       recorded, and the stage stops when its start differs.
+     - the stage's digest stop, seen once on a base with one fill cell
+       moved (R27), and the release digests (R28)
+   * - G7
+     - The router also moves neighbouring wires and clock trunks, and the
+       32-carrier top sits at 49.6 ps of clock slew and 1.7605 ns of
+       shift-edge separation against aims of 50 ps and 1.75 ns.
+     - minor
+     - The own clock-slew, shift-edge and flat timing checks run on every
+       ECO database.
+     - the ECO runs of both tops (R28)
+   * - G8
+     - A spare plain flop used by a later change would add a register
+       outside scan.
+     - minor
+     - The spare flop is a scan flop with its scan pins tied.
+     - the group's contents (specification, Spare cells)

@@ -805,6 +805,147 @@ Budgets
   REs leaving the LLR port per 1000 core cycles from the first to the last
   output, which must reach 2980, or 1490 in the 16-carrier build.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells in its base layers, so that a
+late fix can be made in metal alone. A spare is an unused cell whose
+inputs are tied low by its group's tie cell and whose outputs are open.
+Spares are named ``spare_gNNN_<kind>`` after their group, the tie cell is
+``spare_gNNN_tie`` and its net ``spare_gNNN_lo``.
+
+Group contents. A group holds what a change of this design needs, taken
+from the cells that the routed netlists of release 1.4 (R25) use most. All
+spares are RVT, the threshold of most of the logic.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - reason
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 1 each
+     - any function of a few inputs
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - an enable or clear added to an existing term in one cell
+   * - ``inv``
+     - INVx1
+     - 2
+     - the most used cell of both levels, and the inversions of a patch
+   * - ``buf``
+     - BUFx2
+     - 1
+     - drives a spare's net beyond 19 um (see Reach)
+   * - ``clkbuf``
+     - BUFx6f
+     - 1
+     - splits a slow clock net, the size the tree uses most
+   * - ``hold1``, ``hold2``
+     - HB1xp67, HB2xp67
+     - 2 and 1
+     - hold repair, which takes most of the cells that layout adds
+   * - ``mux``
+     - AO22x1
+     - 1
+     - a two-input mux with the group's inverter, since the kit has no mux
+       cell and synthesis maps a mux to AO22
+   * - ``xor``
+     - XOR2x2
+     - 1
+     - parity and compare
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - a register, as a scan flop so that a change that uses it can stitch
+       it into a chain
+   * - ``gate``
+     - ICGx2
+     - 1
+     - a clock gate of the size of ``clock_gate``
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - holds every input of the group low
+
+A group is 16 cells and 1.88 um2. The logic kinds and the tie cell are
+dont_touch. The flop and the clock gate are not, since a dont_touch flop
+stops the tree builder. Their clock pins are tied low, so no tree reaches
+them, and the scan stitch, the clock stages and the threshold recovery
+leave every ``spare_*`` cell out by name. No spare is in a scan chain, so
+the chain rules count the design's flops only.
+
+Reach. A spare serves the row area within 25 um of its group, measured
+along x plus y as a route runs. An ECO net may add about 30 ps at SS,
+which is the setup slack that the 32-carrier top keeps in release 1.4
+(30.5 ps). Behind an x1 RVT spare a routed net adds 6.4 ps per fF of the
+inverter's table and 0.17 fF and 32 ohm per um of the kit's signal wire,
+which is 30 ps at 25 um. At that length the x1 output reaches 73 ps of
+transition at SS against the 60 ps limit, so a spare that drives more than
+19 um needs the group's BUFx2 (40 ps at 25 um) in front of its load.
+
+Grid. The groups are placed after global placement at points found from
+the layout, never at typed coordinates, and legalized with the design.
+
+- Row area is every row outside the macros' and partitions' halos. A group
+  goes only where its footprint lies in row area outside the placement
+  blockages (the half-density strips at the macros' pins).
+- Dense areas get groups first, on a staggered lattice at the reach over a
+  factor (2 in the partition, 1.414 at the top). They are the control logic
+  (the partition's update loop; the top's ring, step map and merge) and
+  the places where release 1.4's thinnest hold ends lie: a 10 um band
+  inside the partition's edges, where its ports are, and at the top the
+  skew buffers and a 10 um band round each partition. Of the 48 ends under
+  10 ps of hold at FF at the 32-carrier top in R25, 27 lay in the skew
+  buffers at their macros' pins, 11 in the merge and the rest at the
+  partitions' pins. A partition had only 3 (2 in the 16-carrier build).
+- Groups are then added where each brings the most row area within the
+  reach, until all of it is within the reach. Row area that no free place
+  reaches takes a group inside a pin strip.
+
+Count. The partitions' spares come to about 1.5% of their routed cells.
+The top's row area is strips round the partitions and macros, and the
+reach alone takes about 45 groups there, so its spares come to about 2.8%
+of its routed cells, and about 1.7% of its cell area.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of routed cells
+   * - ``tracker``
+     - TRACKER_GROUPS
+     - TRACKER_CELLS
+     - TRACKER_SHARE
+   * - ``chest``
+     - CHEST_GROUPS
+     - CHEST_CELLS
+     - CHEST_SHARE
+   * - ``tracker16``
+     - TRACKER16_GROUPS
+     - TRACKER16_CELLS
+     - TRACKER16_SHARE
+   * - ``chest16``
+     - CHEST16_GROUPS
+     - CHEST16_CELLS
+     - CHEST16_SHARE
+
+The die and both die goals are unchanged, and utilization rises by the
+spares' area, which the floorplan check reports.
+
+Checks. After placement the flow records each spare's master, place and
+orientation, and every later stage ends with a check that each spare still
+matches the record, that every input of an unused spare is on its group's
+tie net driven by the tie cell alone, and that no output is connected.
+Legalization after placement moves no spare, since their placement status
+is FIRM.
+
 The 16-carrier build
 --------------------
 
