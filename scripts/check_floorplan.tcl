@@ -97,6 +97,25 @@ if {[catch {
   }
   set utilization [expr {$placed_area / $core_area}]
   verdict utilization [expr {$utilization <= 0.80}] [format "%.1f%% of the core, macros included" [expr {100 * $utilization}]]
+
+  # The standard cells over the core that the macros leave free, with and
+  # without the spare cells, for the record.
+  set cell_area 0.0
+  set spare_area 0.0
+  set spare_count 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
+  }
+  set free_area [expr {$core_area - $macro_area}]
+  puts [format "NOTE cell_utilization: %.2f%% with the spares, %.2f%% without (%d spare cells, %.1f of %.1f um2 of cells, %.1f um2 free core)" \
+    [expr {100 * $cell_area / $free_area}] [expr {100 * ($cell_area - $spare_area) / $free_area}] \
+    $spare_count $spare_area $cell_area $free_area]
   set need [dict get $plan tracker_need]
   if {$design eq "tracker"} {
     verdict partition_area [expr {abs($die_width * $die_height - $need) <= 0.02 * $need}] \
@@ -341,7 +360,9 @@ if {[catch {
   # SCAN CHAINS
   set flops {}
   foreach cell $cells {
-    if {[string match SDFH* [[$cell getMaster] getName]]} { dict set flops $cell 0 }
+    if {[string match SDFH* [[$cell getMaster] getName]] && ![string match spare_* [$cell getName]]} {
+      dict set flops $cell 0
+    }
   }
   set lengths {}
   set bad_ends {}
