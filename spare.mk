@@ -1,5 +1,5 @@
 # SPARE CELLS
-.PHONY: spare-leakage-tracker spare-leakage-chest
+.PHONY: spare-leakage-tracker spare-leakage-chest spare-check-case
 
 # LEAKAGE
 # One session a corner, each with the kit's views of that corner alone.
@@ -17,3 +17,15 @@ build/%/spare_leakage.txt: build/%/final.def scripts/spare_leakage.tcl
 
 spare-leakage-tracker: build/$(T)/spare_leakage.txt
 spare-leakage-chest: build/$(C)/spare_leakage.txt
+
+# SPARE CHECK
+# A resized and a moved spare in a copy of a level's database must fail the
+# spare check with both faults listed.
+SPARE_CASE_LEVEL ?= $(T)
+SPARE_CASE_DB ?= build/$(SPARE_CASE_LEVEL)/final.odb
+SPARE_CASE_RECORD ?= build/$(SPARE_CASE_LEVEL)/spares.txt
+
+spare-check-case:
+	LEVEL=$(SPARE_CASE_LEVEL) DB=$(SPARE_CASE_DB) SPARES=$(SPARE_CASE_RECORD) $(PNR) tests/cases/spare_check_case.tcl \
+	  > build/$(SPARE_CASE_LEVEL)/spare_check_case.log 2>&1; \
+	  status=$$?; grep -E '^(case|spare check|SPARE CHECK CASE)' build/$(SPARE_CASE_LEVEL)/spare_check_case.log; exit $$status
