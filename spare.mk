@@ -1,5 +1,5 @@
 # SPARE CELLS
-.PHONY: spare-leakage-tracker spare-leakage-chest spare-check-case
+.PHONY: spare-leakage-tracker spare-leakage-chest spare-picture-tracker spare-picture-chest spare-check-case
 
 # LEAKAGE
 # One session a corner, each with the kit's views of that corner alone.
@@ -17,6 +17,20 @@ build/%/spare_leakage.txt: build/%/final.def scripts/spare_leakage.tcl
 
 spare-leakage-tracker: build/$(T)/spare_leakage.txt
 spare-leakage-chest: build/$(C)/spare_leakage.txt
+
+# PICTURES
+# The labels need the window, which is never shown, and an error in it
+# does not reach the exit status, so the picture itself is checked.
+build/%/spares.png: build/%/final.def scripts/spares_picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_BLOCK_LEFS)" PICTURE_DEF=build/$*/final.def PICTURE_LEVEL=$* \
+	  PICTURE_PNG=$(realpath build)/$*/spares.png openroad -gui -no_init scripts/spares_picture.tcl \
+	  > build/$*/spares_picture.log 2>&1
+	test -s $@
+	grep '^picture ' build/$*/spares_picture.log
+
+spare-picture-tracker: build/$(T)/spares.png
+spare-picture-chest: build/$(C)/spares.png
 
 # SPARE CHECK
 # A resized and a moved spare in a copy of a level's database must fail the
