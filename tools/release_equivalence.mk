@@ -91,8 +91,8 @@ equivalence-release-final-tracker equivalence-release-final-chest: equivalence-r
 	mkdir -p $(RELEASE_FINAL_DIR)/inputs
 	for side in release candidate; do \
 	  build=$$([ $$side = release ] && echo $(RELEASE_BUILD) || echo $(CANDIDATE_BUILD)); \
-	  { sed -e '$(RELEASE_NO_SCAN_OUT)' $$build/$*$(RELEASE_SUFFIX)/final.v; \
-	    $(if $(filter chest,$*),cat $$build/tracker$(RELEASE_SUFFIX)/final.v;) } \
+	  { sed -e '$(RELEASE_NO_SCAN_OUT)' $$build/$*$(RELEASE_SUFFIX)/final.v \
+	    $(if $(filter chest,$*),&& cat $$build/tracker$(RELEASE_SUFFIX)/final.v); } \
 	    > $(RELEASE_FINAL_DIR)/inputs/$$side.v || exit 1; \
 	done
 	{ echo "input_paths: ['inputs/release.v', 'inputs/candidate.v']"; \
