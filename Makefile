@@ -199,6 +199,7 @@ include timing.mk
 include signoff.mk
 include handoff.mk
 include power.mk
+include spare.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then two streams side by side: the

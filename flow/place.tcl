@@ -73,8 +73,8 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
 
-# The spares stay where legalization put them: later legalizations move no
-# FIRM cell, and each later stage checks them against this record.
+# Later legalizations move no FIRM spare, and each later stage checks the
+# spares against this record.
 foreach inst [spare_instances] { $inst setPlacementStatus FIRM }
 record_spares $build_dir/spares.txt
 

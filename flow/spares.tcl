@@ -225,7 +225,7 @@ proc spare_grid {} {
   set unreachable ""
   foreach line [split [exec python3 scripts/spare_cover.py $file [expr {int($spare_reach / $spare_bin)}]] \n] {
     switch [lindex $line 0] {
-      group { lappend groups [lrange $line 1 2] }
+      group { lappend groups [lrange $line 1 3] }
       unreachable { set unreachable [lindex $line 1] }
     }
   }
@@ -234,14 +234,17 @@ proc spare_grid {} {
     groups [llength $groups] dense $dense_groups reach [expr {[llength $groups] - $dense_groups}] \
     unreachable_um2 [expr {$unreachable * $spare_bin * $spare_bin}]]
   return [lmap group $groups {
-    lassign $group i j
-    list [expr {$spare_x0 + ($i + 0.5) * $spare_bin}] [expr {$spare_y0 + ($j + 0.5) * $spare_bin}]
+    lassign $group i j kind
+    list [expr {$spare_x0 + ($i + 0.5) * $spare_bin}] [expr {$spare_y0 + ($j + 0.5) * $spare_bin}] \
+      [expr {$kind eq "strip" ? "strip" : "fit"}]
   }]
 }
 
 # CREATION
 # Each group's cells go in rows of about spare_row_width round its point,
-# and detailed placement legalizes them with the design.
+# each on the free site nearest to its place in the group and FIRM, and
+# detailed placement moves the design's cells off them. Left to the
+# legalizer as PLACED cells, groups in crowded rows spread up to 34 um.
 proc spare_group_layout {} {
   global spare_kinds spare_tie spare_row_width spare_group_width spare_group_rows
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -273,7 +276,7 @@ proc spare_group_layout {} {
 }
 
 proc insert_spares {} {
-  global spare_kinds spare_clocked
+  global spare_kinds spare_clocked spare_row_width
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set layout [spare_group_layout]
@@ -282,7 +285,7 @@ proc insert_spares {} {
   set index 0
   set cells 0
   foreach point $points {
-    lassign $point px py
+    lassign $point px py area
     set group [format "spare_g%03d" $index]
     set tie_net [odb::dbNet_create $block ${group}_lo]
     $tie_net setSigType SIGNAL
@@ -291,8 +294,11 @@ proc insert_spares {} {
       foreach cell $row {
         lassign $cell kind master offset
         set inst [odb::dbInst_create $block [spare_master $master] ${group}_$kind]
-        $inst setLocation [expr {round(($px - 1.1 + $offset) * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus PLACED
+        set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        place_beside $inst [expr {$px - $spare_row_width / 2.0 + $offset + $width / 2.0}] [expr {$y + $row_height / 2.0}]
+        # A fixed cell may not stand in a pin strip, so such a group is
+        # legalized as placed and fixed after.
+        if {$area eq "strip"} { $inst setPlacementStatus PLACED }
         if {$kind eq "tie"} {
           foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { $iterm connect $tie_net }

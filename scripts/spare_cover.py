@@ -7,7 +7,8 @@ that fit only inside a placement blockage, and groups already chosen) and
 a reach in bins, measured along x plus y. Each further group goes to the
 fitting place that reaches the most bins still out of reach, until none is
 left or no place reaches one; then the blockages' places are taken the
-same way. Prints 'group I J' for each added group and 'unreachable N'.
+same way. Prints 'group I J fit' or 'group I J strip' for each added group
+and 'unreachable N'.
 """
 import sys
 
@@ -31,10 +32,11 @@ def main():
 
     out = [bin for bin in free if not any(reaches(bin, group) for group in groups)]
     added = []
-    for places in (fits, strips):
+    for kind, places in (("fit", fits), ("strip", strips)):
+        start = len(added)
         out = cover(out, places, added, reach, size, offset)
-    for i, j in added:
-        print(f"group {i} {j}")
+        for i, j in added[start:]:
+            print(f"group {i} {j} {kind}")
     print(f"unreachable {len(out)}")
 
 
