@@ -109,11 +109,13 @@ proc load_design {from {corners slow} {sdc ""}} {
 
 # Loads a stage's database for the sign-off modes, each timed at every
 # corner in a scene of its own, as sign-off times them. The constraints are
-# read later, once the parasitics are in.
+# read later, once the parasitics are in. These are the repair stages, so
+# every spare is dont_touch while they run.
 proc load_modes {from modes corners} {
   global platform barred_cells
   foreach corner $corners { read_libraries $corner }
   read_db $from
+  guard_spares 1
   source $platform/setRC.tcl
   bar_cells
   if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
@@ -144,10 +146,14 @@ proc read_modes {modes} {
   }
 }
 
-# Every stage after placement ends with the spare check (flow/spares.tcl).
+# Every stage after placement ends with the spare check (flow/spares.tcl),
+# and stores the spare flops and clock gates free for the tree builder.
 proc write_stage {name} {
   global build_dir
-  if {$name ne "floorplan"} { check_spares $build_dir/spares.txt }
+  if {$name ne "floorplan"} {
+    guard_spares 0
+    check_spares $build_dir/spares.txt
+  }
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
 }

@@ -28,10 +28,18 @@ set spare_kinds {
 }
 set spare_vt R
 set spare_tie TIELOx1
-# Kinds that keep no dont_touch: a dont_touch flop stops the tree builder,
-# and the clock gate is a clocked cell as well. Their clock pins are tied
-# low, so no tree reaches them, and the spare check holds them instead.
+# Kinds that are dont_touch only in the repair stages: a dont_touch flop
+# stops the tree builder, and the clock gate is a clocked cell as well.
+# Their clock pins are tied low, so no tree reaches them, and the spare
+# check holds them at every stage.
 set spare_clocked {flop gate}
+
+proc guard_spares {on} {
+  global spare_clocked
+  foreach inst [spare_instances] {
+    if {[regsub {[0-9]+$} [lindex [split [$inst getName] _] end] ""] in $spare_clocked} { $inst setDoNotTouch $on }
+  }
+}
 
 # Reach: the longest route, in um, from a group to any row area that it
 # serves, measured as a router measures, along x and y. The specification
@@ -308,7 +316,7 @@ proc insert_spares {} {
             if {[$iterm isInputSignal]} { $iterm connect $tie_net }
           }
         }
-        if {[regsub {[0-9]+$} $kind ""] ni $spare_clocked} { $inst setDoNotTouch 1 }
+        $inst setDoNotTouch 1
         incr cells
       }
       set y [expr {$y + $row_height}]
