@@ -259,8 +259,11 @@ foreach {late early} [expr {[info exists matched_trees] ? $matched_trees : {}}] 
 # clock pin gets buffers until the pin's mean arrival plus the middle of the
 # model's least and largest insertion delays (at the least input slew) comes
 # within match_step of the top registers' mean arrival at the slow corner.
+# The view of the build's own partition: the 16-carrier top had read the
+# 32-carrier partition's view here, whichever build had written it (R26).
 proc model_insertion {block corner} {
-  set channel [open build/$block/${block}_$corner.lib]
+  global build_suffix
+  set channel [open build/$block$build_suffix/${block}_$corner.lib]
   set text [read $channel]
   close $channel
   foreach kind {min max} {
