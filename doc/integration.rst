@@ -696,6 +696,57 @@ instance in each of the five shift windows (the partition as one block at
 the top), at 1.25 times full load and at idle. Each file names its
 activity source and the fill that set it.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Every level carries spare cells in its base layers (Helvite-CHEST
+specification, Spare cells). They are in groups of 16 named
+``spare_gNNN_<kind>``, each group with its tie cell ``spare_gNNN_tie`` on
+the net ``spare_gNNN_lo``. ``build/LEVEL/spares.txt`` lists every spare
+with its master, place and orientation, and ``make spare-picture-tracker``
+and ``make spare-picture-chest`` draw the groups over each level. Every
+row area is within 25 um of a group, measured along x plus y.
+
+A late fix is made in metal alone by the stage ``flow/metal_eco.tcl`` on
+a level's routed and filled base. The block owner writes a change file of
+one statement a line (the first change file in ``tests/cases/`` explains
+each statement):
+
+- ``target`` names the pins, ports or nets that the change acts on, by
+  pattern or by a timing query (the thinnest hold ends at a corner, the
+  slowest clock net),
+- ``net`` names an existing net that drives the change, by a pin on it or
+  by its name,
+- ``gate`` takes a spare of a kind near a target, with each of its inputs
+  on a named net or on another gate's output, and the RTL that it
+  implements,
+- ``drive`` moves the target pins to a gate's output, ``delay`` puts spare
+  delay cells in front of target pins, and ``split`` moves the far half of
+  a net's loads behind a spare buffer,
+- ``patch`` names the RTL patch that a logic change implements, gate by
+  gate, since no tool computes a functional patch.
+
+The stage finds the targets on the base, takes the nearest free spares of
+each kind within the reach, connects them, routes the touched nets again,
+extracts, and times every sign-off mode at both corners. It repairs hold
+and slew with further spares only. It adds, removes, moves and resizes no
+cell and leaves the fill where it is. It stops with a message when
+
+- its start differs from the base's recorded digest of masters, places,
+  orientations and fill,
+- a target matches nothing,
+- no free spare of a kind is within the reach of a gate's target.
+
+``make metal-eco-NAME`` runs the change ``tests/cases/change_NAME.eco`` on
+the top of the build, and ``make metal-eco-signoff-NAME`` judges it with
+sign-off's frozen, equivalence or RTL, and timing checks against the base.
+The own clock-slew, shift-edge and flat timing checks must be run on the
+changed database too, because the router also moves neighbouring wires
+and clock trunks. A logic change is judged by the RTL check against the
+patched RTL, which must be synthesized for the equivalence check. Release
+1.5 uses no change. The stage is qualified by two change files on both
+tops (run record R28).
+
 What the chip supplies
 ----------------------
 

@@ -900,9 +900,11 @@ the layout, never at typed coordinates, and legalized with the design.
   the places where release 1.4's thinnest hold ends lie: a 10 um band
   inside the partition's edges, where its ports are, and at the top the
   skew buffers and a 10 um band round each partition. Of the 48 ends under
-  10 ps of hold at FF at the 32-carrier top in R25, 27 lay in the skew
-  buffers at their macros' pins, 11 in the merge and the rest at the
-  partitions' pins. A partition had only 3 (2 in the 16-carrier build).
+  10 ps of hold at FF at the 32-carrier top in R25, 25 lay in the skew
+  buffers at their macros' pins, 11 in the merge, 5 at the partitions'
+  pins, 4 in the ring and 3 at the top's own registers. In the 16-carrier
+  top 48 of 64 lay in the skew buffers. A partition had only 3 (2 in the
+  16-carrier build).
 - Groups are then added where each brings the most row area within the
   reach, until all of it is within the reach. Row area that no free place
   reaches takes a group inside a pin strip.

@@ -86,9 +86,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 
 # SPARES
 # The ring, the step map and the merge are the top's control logic. Of the
-# 48 ends under 10 ps of hold at FF in R25, 27 lay in the skew buffers, at
-# their macros' pins, 11 in the merge, and the rest at the partitions'
-# pins. These units and a band round each partition get spare groups at a
+# 48 ends under 10 ps of hold at FF in R25, 25 lay in the skew buffers, at
+# their macros' pins, 11 in the merge and 5 at the partitions' pins. These units and a band round each partition get spare groups at a
 # closer spacing (Helvite-CHEST specification, Spare cells).
 set spare_dense_units {u_ring u_doppler u_merge u_skew0 u_skew1 u_skew2 u_skew3}
 set spare_dense_band 10.0               ;# um round each partition
