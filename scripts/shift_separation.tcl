@@ -65,11 +65,19 @@ set period [lindex $period 0]
 # ARRIVALS
 # Every register and macro clock pin, with the early and late arrival of its
 # clock's rising edge. A pin that no scan clock reaches upright would go
-# unmeasured, so it stops the check.
+# unmeasured, so it stops the check. Spare flops and clock gates have their
+# clock pins on their group's tie net, and only those are left out.
 set arrivals {}
 set lost {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[regexp {(^|/)spare_g[0-9]+_[a-z]+[0-9]*/[A-Z]+$} $name] && [llength $net] &&
+      [regexp {(^|/)spare_g[0-9]+_lo$} [get_full_name $net]]} {
+    incr spares
+    continue
+  }
   with_output_to_variable text { report_arrival $pin }
   set found 0
   foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
@@ -82,6 +90,7 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $lost]} {
   error "shift-separation: [llength $lost] clock pins without exactly one scan clock, such as [lrange $lost 0 4]"
 }
+puts "shift-separation: $spares spare clock pins on their tie nets left out"
 
 # PAIRS
 # Each edge against the next one in the order, and the last against the
