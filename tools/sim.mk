@@ -9,3 +9,9 @@ OWN_SIM_ACTIVITY = poppy sim -nospecify --threads 1 --seed 1 -f {files} --top {t
 # timing checks off, since the layouts are timed by the timing tool.
 OWN_SIM_SHIFT = poppy sim -notimingchecks --threads 1 --seed 1 {delays} -f {files} --top {top}
 OWN_SIM_DELAYS = -sdf max:{scope}={sdf}
+
+# METAL-ONLY ECO
+# A patched copy of the RTL is elaborated, not run, with models of the
+# cells that it instantiates. An undeclared name is an error.
+# Arguments: top, defines, cell models, sources.
+eco_rtl_elab = poppy elab --default-nettype none --top $(1) $(addprefix -D ,$(2)) $(addprefix -v ,$(3)) $(4)
