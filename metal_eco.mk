@@ -22,6 +22,44 @@ build/eco/$(C)_%/final.def: build/eco/$(C)_%/eco.stamp
 
 metal-eco-%: build/eco/$(C)_%/final.def ;
 
+# LOGIC CHANGE
+# Change B's patch goes into a copy of rtl/ under build/, never into rtl/,
+# and the copy must elaborate at both lane counts. The design file that
+# sign-off reads for the change lists the copy.
+ECO_RTL = build/eco/rtl_b
+ECO_CELL_MODELS = $(foreach lib,SEQ_RVT_TT_220101 AO_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(lib).v)
+ECO_SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
+ECO_PATCHED_RTL = $(patsubst rtl/%,$(ECO_RTL)/rtl/%,$(CHEST_RTL))
+
+$(ECO_RTL)/rtl.stamp: FORCE
+	$(call stamp,tests/cases/change_b.patch $(wildcard rtl/*.sv),patch -p1)
+$(ECO_RTL)/elab.log: $(ECO_RTL)/rtl.stamp
+	rm -rf $(ECO_RTL)/rtl && cp -r rtl $(ECO_RTL)/
+	patch -d $(ECO_RTL) -p1 < tests/cases/change_b.patch > $@.new
+	$(call eco_rtl_elab,chest,,$(ECO_CELL_MODELS),$(ECO_SRAM_MODELS) $(ECO_PATCHED_RTL)) >> $@.new 2>&1
+	$(call eco_rtl_elab,chest,CHEST_LANES=1,$(ECO_CELL_MODELS),$(ECO_SRAM_MODELS) $(ECO_PATCHED_RTL)) >> $@.new 2>&1
+	mv $@.new $@
+
+$(ECO_RTL)/$(C).json: $(ECO_RTL)/elab.log $(CHEST_DESIGN)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
+	  print(json.dumps(design, indent=2))' $(CHEST_DESIGN) $(ECO_RTL) > $@
+
+# SIGN-OFF OF A CHANGE
+# The changed layout is streamed as the base is, and signed off against the
+# base's final DEF. Change A keeps the function, so its netlist is also
+# proved equal to the base's synthesized one.
+build/eco/$(C)_%/final.gds: build/eco/$(C)_%/final.def
+	$(STREAM) $< $@ --lef $(KIT_LEFS) $($(C)_BLOCK_LEFS) --gds $($(C)_BLOCK_GDS) $(KIT_GDS) \
+	  --keep $(SRAMS) > $(@D)/gds.log 2>&1
+
+ECO_CHECKS_a = frozen,equiv,rtl,timing
+ECO_CHECKS_b = frozen,rtl,timing
+metal-eco-signoff-b: $(ECO_RTL)/$(C).json
+metal-eco-signoff-%: build/eco/$(C)_%/final.gds
+	signoff run tests/cases/$(C)_eco_$*.toml --only $(ECO_CHECKS_$*) -j 4 --out build/eco/$(C)_$*/signoff \
+	  > build/eco/$(C)_$*/signoff.log 2>&1; tail -1 build/eco/$(C)_$*/signoff.log
+
 # STOPS
 # Each case must end the stage with its own message: a target that matches
 # nothing, a gate with no spare in reach, and a base with one fill cell
