@@ -200,6 +200,7 @@ include signoff.mk
 include handoff.mk
 include power.mk
 include spare.mk
+include metal_eco.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then two streams side by side: the

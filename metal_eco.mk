@@ -1,7 +1,10 @@
 # METAL-ONLY ECO
 # The base's digest is written once its final database stands, and each
-# change runs from that database into build/eco/LEVEL_NAME. A base copied
-# from another build is taken as it stands with make -o build/LEVEL/final.def.
+# change runs from that database into build/eco/LEVEL_NAME. RELEASED_DIGEST,
+# the md5 that a release's run record gives for the level, makes the stage
+# stop on any other start. A base copied from another build is taken as it
+# stands with make -o build/LEVEL/final.def.
+RELEASED_DIGEST ?=
 build/%/final.odb: build/%/final.def ;
 
 build/%/digest.stamp: build/%/final.odb FORCE
@@ -17,7 +20,8 @@ METAL_ECO_BASE = build/$(C)/final.odb build/$(C)/final.spef build/$(C)/spares.tx
 build/eco/$(C)_%/eco.stamp: build/$(C)/base_digest.txt FORCE
 	$(call stamp,$(METAL_ECO_BASE) tests/cases/change_$*.eco $(METAL_ECO_FLOW),$(PNR))
 build/eco/$(C)_%/final.def: build/eco/$(C)_%/eco.stamp
-	LEVEL=$(C) CHANGE=tests/cases/change_$*.eco OUT=build/eco/$(C)_$* $(PNR) flow/metal_eco.tcl \
+	LEVEL=$(C) CHANGE=tests/cases/change_$*.eco OUT=build/eco/$(C)_$* RELEASED_DIGEST=$(RELEASED_DIGEST) \
+	  $(PNR) flow/metal_eco.tcl \
 	  > build/eco/$(C)_$*/eco.log 2>&1
 
 metal-eco-%: build/eco/$(C)_%/final.def ;
@@ -87,3 +91,15 @@ metal-eco-stops: build/$(C)/base_digest.txt build/eco/$(C)_moved/final.odb
 	    echo "$$name: failed without its message"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# OWN CHECKS OF A CHANGE
+# The router also moves neighbouring wires and clock trunks, so the clock
+# slew, the shift-edge separation and the flat timing are measured on the
+# changed top as on the base, with the router's parasitics of both levels.
+metal-eco-own-%: build/eco/$(C)_%/final.def
+	$(MAKE) --no-print-directory -k clock-slew shift-separation flat-timing SLEW_LEVELS=$(C) \
+	  TIMING_DIR=build/eco/$(C)_$*/own_timing TIMING_CHEST_DEF=build/eco/$(C)_$*/final.def \
+	  TIMING_CHEST_NETLIST=build/eco/$(C)_$*/final.v TIMING_CHEST_SPEF=build/eco/$(C)_$*/final.spef \
+	  TIMING_TRACKER_SIGNOFF= TIMING_CHEST_SIGNOFF= > build/eco/$(C)_$*/own_timing.log 2>&1; \
+	  status=$$?; grep -E '^(clock-slew|shift-separation|flat-timing): (worst|least|PASS|FAIL|[a-z]+ [A-Z]+ setup)' \
+	    build/eco/$(C)_$*/own_timing.log; exit $$status

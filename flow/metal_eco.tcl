@@ -37,6 +37,13 @@ if {$start_sum ne $base_sum} {
   stop "the start's digest $start_sum is not the base's $base_sum ([llength $differing] instance lines differ, first [lrange $differing 0 1])"
 }
 puts "metal eco: start digest $start_sum matches the base"
+# The released base's digest, as its run record gives it, when one is named.
+if {[info exists ::env(RELEASED_DIGEST)] && $::env(RELEASED_DIGEST) ne ""} {
+  if {$start_sum ne $::env(RELEASED_DIGEST)} {
+    stop "the start's digest $start_sum is not the released base's $::env(RELEASED_DIGEST)"
+  }
+  puts "metal eco: start digest matches the released base"
+}
 check_spares $base/spares.txt
 
 # FIGURES
