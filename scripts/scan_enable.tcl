@@ -30,9 +30,17 @@ proc figure {text pattern} {
 # ENDPOINTS
 # Every scan multiplexer select and clock-gate test enable behind scan_en,
 # every SRAM enable and every partition's scan_en pin must have a timed path
-# from the port.
+# from the port. The spares' enables sit on their group's tie net and are
+# only counted.
 set classes [dict create]
+set spares 0
 foreach pin [get_pins -hierarchical */SE] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[regexp {(^|/)spare_g[0-9]+_[a-z]+[0-9]*/SE$} [get_full_name $pin]] && [llength $net] &&
+      [regexp {(^|/)spare_g[0-9]+_lo$} [get_full_name $net]]} {
+    incr spares
+    continue
+  }
   set cell [get_cells -of_objects $pin]
   set kind [expr {[string match ICG* [get_property $cell ref_name]] ? "gate" : "flop"}]
   dict lappend classes $kind $pin
@@ -40,6 +48,7 @@ foreach pin [get_pins -hierarchical */SE] {
 foreach pin [get_pins -quiet -hierarchical */ce_in] { dict lappend classes sram $pin }
 foreach cell [get_cells -quiet * -filter "ref_name == tracker"] { dict lappend classes partition [get_pins [get_full_name $cell]/scan_en] }
 
+puts "scan-enable: $design $corner $spares spare enables on their tie nets left out"
 set kinds {flop gate sram}
 if {$design eq "chest"} { lappend kinds partition }
 foreach kind $kinds {
