@@ -873,11 +873,12 @@ spares are RVT, the threshold of most of the logic.
      - holds every input of the group low
 
 A group is 16 cells and 1.88 um2. The logic kinds and the tie cell are
-dont_touch. The flop and the clock gate are not, since a dont_touch flop
-stops the tree builder. Their clock pins are tied low, so no tree reaches
-them, and the scan stitch, the clock stages and the threshold recovery
-leave every ``spare_*`` cell out by name. No spare is in a scan chain, so
-the chain rules count the design's flops only.
+dont_touch. The flop and the clock gate are dont_touch only while a repair
+stage runs, since a dont_touch flop stops the tree builder. Their clock
+pins are tied low, so no tree reaches them, and the scan stitch, the clock
+stages and the threshold recovery leave every ``spare_*`` cell out by
+name. No spare is in a scan chain, so the chain rules count the design's
+flops only.
 
 Reach. A spare serves the row area within 25 um of its group, measured
 along x plus y as a route runs. An ECO net may add about 30 ps at SS,
@@ -941,12 +942,15 @@ of its routed cells, and about 1.7% of its cell area.
 The die and both die goals are unchanged, and utilization rises by the
 spares' area, which the floorplan check reports.
 
-Checks. After placement the flow records each spare's master, place and
-orientation, and every later stage ends with a check that each spare still
-matches the record, that every input of an unused spare is on its group's
-tie net driven by the tie cell alone, and that no output is connected.
-Legalization after placement moves no spare, since their placement status
-is FIRM.
+Placement and checks. Each spare is put on the free site nearest its
+place in its group and fixed (FIRM) before the design is legalized, so the
+design's cells move off it and a group stays within 2.6 um. A group inside
+a pin strip is legalized with the design and fixed after, since a fixed
+cell may not stand under a blockage. After placement the flow records each
+spare's master, place and orientation, and every later stage ends with a
+check that each spare still matches the record, that every input of an
+unused spare is on its group's tie net driven by the tie cell alone, and
+that no output is connected.
 
 The 16-carrier build
 --------------------
