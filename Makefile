@@ -132,10 +132,11 @@ finish-chest: build/$(C)/fill.def
 # sign-off mode, are repaired in the routed layout. With none left, the
 # filled layout is final as it is.
 build/%/eco.stamp: build/%/fill.def FORCE
-	$(call stamp,build/$*/fill.def $(FLOW_COMMON) flow/eco.tcl flow/recover.tcl constraints/$(call design_of,$*)_common.sdc \
+	$(call stamp,build/$*/fill.def $(FLOW_COMMON) flow/eco.tcl flow/recover.tcl scripts/slew_scan.tcl \
+	  constraints/$(call design_of,$*)_common.sdc \
 	  $(foreach mode,func shift capture,constraints/$(call design_of,$*)_$(mode).sdc),$(PNR))
 build/%/final.def: build/%/eco.stamp
-	LEVEL=$* $(PNR) flow/eco.tcl > build/$*/eco.log 2>&1
+	LEVEL=$* SCAN_TOOL="$(PNR)" $(PNR) flow/eco.tcl > build/$*/eco.log 2>&1
 build/%/final.spef: build/%/final.def ;
 
 eco-tracker: build/$(T)/final.def

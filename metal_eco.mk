@@ -12,7 +12,7 @@ build/%/digest.stamp: build/%/final.odb FORCE
 build/%/base_digest.txt: build/%/digest.stamp
 	LEVEL=$* DIGEST_DB=build/$*/final.odb DIGEST_FILE=$@ $(PNR) scripts/base_digest.tcl > build/$*/base_digest.log 2>&1
 
-METAL_ECO_FLOW = $(FLOW_COMMON) flow/metal_eco.tcl scripts/base_digest.tcl \
+METAL_ECO_FLOW = $(FLOW_COMMON) flow/metal_eco.tcl scripts/base_digest.tcl scripts/slew_scan.tcl \
   $(foreach part,common func shift capture,constraints/$(call design_of,$(C))_$(part).sdc)
 METAL_ECO_BASE = build/$(C)/final.odb build/$(C)/final.spef build/$(C)/spares.txt build/$(C)/base_digest.txt \
   $(if $(filter $(T),$(C)),,build/$(T)/tracker_slow.lib build/$(T)/tracker_fast.lib)
@@ -21,7 +21,7 @@ build/eco/$(C)_%/eco.stamp: build/$(C)/base_digest.txt FORCE
 	$(call stamp,$(METAL_ECO_BASE) tests/cases/change_$*.eco $(METAL_ECO_FLOW),$(PNR))
 build/eco/$(C)_%/final.def: build/eco/$(C)_%/eco.stamp
 	LEVEL=$(C) CHANGE=tests/cases/change_$*.eco OUT=build/eco/$(C)_$* RELEASED_DIGEST=$(RELEASED_DIGEST) \
-	  $(PNR) flow/metal_eco.tcl \
+	  SCAN_TOOL="$(PNR)" $(PNR) flow/metal_eco.tcl \
 	  > build/eco/$(C)_$*/eco.log 2>&1
 
 metal-eco-%: build/eco/$(C)_%/final.def ;

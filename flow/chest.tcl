@@ -147,6 +147,7 @@ set eco_hold_margin 2                   ;# ps
 set eco_hold_target 6                   ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_port_buffer BUFx4_ASAP7_75t_L
+set eco_slew_buffer BUFx4_ASAP7_75t_L
 set eco_rounds 3
 
 # POWER RECOVERY

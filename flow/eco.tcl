@@ -97,13 +97,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_spef $build_dir/eco_round.spef
   read_spef $build_dir/eco_round.spef
   set slow_clocks [slow_clock_buffers]
+  set slow_data [slow_data_nets $build_dir/eco_scan.odb]
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
   lassign [state] setup hold limits
   puts [format "eco: round %d, setup %.2f ps, hold %.2f ps, %d limit violations" $round $setup $hold $limits]
   set unbuffered [unbuffered_inputs]
   if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0 && ![llength $unbuffered] &&
-      ![llength $slow_clocks]} break
+      ![llength $slow_clocks] && ![dict size $slow_data]} break
 
   # OPEN THE LAYOUT
   remove_fillers
@@ -131,6 +132,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set larger [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $master] + 1}]]
     replace_cell [get_cells [$inst getName]] $larger
     puts "eco: round $round, clock buffer [$inst getName] from $master to $larger"
+  }
+
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  # Each slow data net gets a buffer beside its driver, in front of all its
+  # loads.
+  dict for {name pin} $slow_data {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { error "eco: slow data net $name has no driving cell" }
+    set box [$driver getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $eco_slew_buffer -net $name -location $location \
+      -buffer_name eco_slew -net_name eco_slew
+    puts "eco: round $round, buffer after [[$driver getInst] getName] for $pin"
   }
 
   # Each such port gets a buffer of its own in front of all its loads.

@@ -536,6 +536,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
       if {[$iterm getNet] ne "NULL"} { dict set slow_nets [[$iterm getNet] getName] [$iterm getNet] }
     }
   }
+  # Data slews as sign-off times them, one corner at a time, with the
+  # base's aim under the kit's limit.
+  dict for {name pin} [slow_data_nets $out/eco_scan.odb] {
+    dict set slow_nets $name [$block findNet $name]
+  }
   puts "metal eco: repair round $round, [dict size $misses] hold misses, [dict size $slow_nets] slew misses"
   if {![dict size $misses] && ![dict size $slow_nets]} break
 

@@ -114,6 +114,25 @@ foreach pass $passes {
   puts [format "recover: step %.0f ps (%s), %d swaps, %d given back, setup %.2f ps, hold %.2f ps" \
           $step [join $thresholds /] $count $given_back [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+# DATA SLEW
+# The swaps are timed with every mode and corner in one session, which read
+# two hold cells at the 16-carrier top's SRAM pins, taken from SLVT to RVT,
+# at 221.8 ps. A session of one mode and corner read 318.2 ps and sign-off
+# 323.6 ps, over the kit's 320 ps (R28). A cell that drives a net over the
+# slew aim there goes back.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set slow [slow_data_nets $build_dir/eco_scan.odb]
+  set undone 0
+  dict for {name pin} $slow {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} { incr undone [give_back [[$iterm getInst] getName]] }
+    }
+  }
+  puts "recover: [dict size $slow] data nets over $eco_data_slew ps at SS, $undone cells given back"
+  if {!$undone} break
+}
+if {[dict size $slow]} { error "recover: [dict size $slow] data nets over $eco_data_slew ps at SS" }
+
 if {[sta::worst_slack -max] < $setup_floor} {
   error [format "recover: setup %.2f ps is under %.2f ps" [sta::worst_slack -max] $setup_floor]
 }

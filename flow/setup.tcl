@@ -148,6 +148,27 @@ proc read_modes {modes} {
 
 # Every stage after placement ends with the spare check (flow/spares.tcl),
 # and stores the spare flops and clock gates free for the tree builder.
+# DATA SLEW
+# The ECO and the power recovery hold data slews under eco_data_slew, 95%
+# of the kit's 320 ps limit, as timed at SS in a session of one mode and
+# corner (scripts/slew_scan.tcl).
+set eco_data_slew 304                   ;# ps
+
+# Data nets over the aim, by name with a pin of each, from a session of
+# their own on a copy of the database.
+proc slow_data_nets {copy} {
+  global level
+  write_db $copy
+  set text [exec sh -c "LEVEL=$level SCAN_DB=$copy $::env(SCAN_TOOL) scripts/slew_scan.tcl" 2>@1]
+  if {![regexp {slew scan: (\d+) data pins} $text -> count]} { error "the slew scan gave no count" }
+  set nets {}
+  foreach {match pin net slew} [regexp -all -line -inline {^SLOW (\S+) (\S+) (\S+)$} $text] {
+    dict set nets $net $pin
+  }
+  file delete $copy
+  return $nets
+}
+
 proc write_stage {name} {
   global build_dir
   if {$name ne "floorplan"} {
