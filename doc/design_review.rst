@@ -593,7 +593,7 @@ and the stage is qualified with change files instead.
      - serious
      - The LLR gating change is dropped, and the stage is qualified on
        changes sized to the spares.
-     - change A's clock buffer and change B (R28)
+     - change A's clock buffer and change B (R29)
    * - G3
      - Gating a bank delays its capture clock by about 25 ps at FF, so
        the ``soft_*`` paths from the partitions and the scan steps into it
@@ -603,7 +603,7 @@ and the stage is qualified with change files instead.
        hold ends (the top's skew buffers and merge, and a band round each
        partition), and change A measures how many ends the spares in reach
        can take.
-     - change A on both tops (R28)
+     - change A on both tops (R29)
    * - G4
      - The merge's output banks are the LLR ports' registers, and a gate
        adds 45 to 60 ps at SS to their clock, against sign-off's
@@ -627,7 +627,7 @@ and the stage is qualified with change files instead.
      - A digest of the base's masters, places, orientations and fill is
        recorded, and the stage stops when its start differs.
      - the stage's digest stop, seen once on a base with one fill cell
-       moved (R27), and the release digests (R28)
+       moved (R27), and the release digests (R29)
    * - G7
      - The router also moves neighbouring wires and clock trunks, and the
        32-carrier top sits at 49.6 ps of clock slew and 1.7605 ns of
@@ -635,10 +635,63 @@ and the stage is qualified with change files instead.
      - minor
      - The own clock-slew, shift-edge and flat timing checks run on every
        ECO database.
-     - the ECO runs of both tops (R28)
+     - the ECO runs of both tops (R29)
    * - G8
      - A spare plain flop used by a later change would add a register
        outside scan.
      - minor
      - The spare flop is a scan flop with its scan pins tied.
      - the group's contents (specification, Spare cells)
+
+Eighth table: the spare cells as built
+--------------------------------------
+
+The first layouts with spares (R26), the first runs of the metal-only
+stage (R27) and the first build of release 1.5 (R28) found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The 16-carrier top's clock stage read the 32-carrier partition's
+       view for the partition's insertion delay, which existed only
+       because both builds ran in one folder.
+     - moderate
+     - The stage reads the view of the build's own partition.
+     - the clean 16-carrier builds of R28 and R29
+   * - H2
+     - The own shift-edge and ``scan_en`` checks stopped on the spares'
+       clock pins and enables, which no clock or ``scan_en`` reaches, and
+       the floorplan check counted the spare flops as flops outside every
+       chain.
+     - minor
+     - The checks leave out pins on a spare tie net and count them.
+     - the own checks of both builds (R29)
+   * - H3
+     - Left to the legalizer, spares in crowded rows spread up to 34 um.
+     - minor
+     - Each spare is fixed on its nearest free site before legalization.
+       Groups in pin strips still spread (up to 44 um at the 32-carrier
+       top).
+     - the spare check and the group spans (R26, R29)
+   * - H4
+     - The power recovery took two hold cells at SRAM pins to RVT, which
+       the session of every mode and corner read at their old slew, and
+       sign-off failed the 16-carrier top at 323.6 ps against 320 ps.
+     - serious
+     - Data slews are checked at SS in a session of one mode and corner,
+       5% under the limit, after the ECO's rounds and after the recovery.
+     - sign-off's electrical check at ``chest16`` (R28, R29)
+   * - H5
+     - Every cell pin of the kit is on M1, so a metal-only change always
+       rewires M1 and ``[frozen]`` cannot keep it.
+     - minor
+     - The change's configurations keep the base layers, placement, pins,
+       pin order, outline and ports, and not M1.
+     - the frozen checks of both changes (R27, R29)

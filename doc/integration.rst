@@ -745,7 +745,7 @@ changed database too, because the router also moves neighbouring wires
 and clock trunks. A logic change is judged by the RTL check against the
 patched RTL, which must be synthesized for the equivalence check. Release
 1.5 uses no change. The stage is qualified by two change files on both
-tops (run record R28).
+tops (run record R29).
 
 What the chip supplies
 ----------------------

@@ -6,7 +6,7 @@ through layout and sign-off in the working build, to find what the spares
 do to the flow, the checks and the figures of release 1.4. The layouts of
 the first pass (commit ``11e352b``) went through ``make signoff`` and
 ``make signoff LANES=1``. Every fix below went into the commit that release
-1.5 is built from (R28).
+1.5 is built from (R29).
 
 Hold census of release 1.4
 --------------------------

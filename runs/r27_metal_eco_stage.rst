@@ -7,7 +7,7 @@ the 16-carrier top of the first spare grid (69 groups) and the 32-carrier
 top of R26's first pass (65 groups). The stage, its change-file format, its
 stops and the sign-off configurations of a change went into the commit
 that release 1.5 is built from, and the qualification of record runs on
-that release's tops (R28).
+that release's tops (R29).
 
 The changes
 -----------
