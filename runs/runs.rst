@@ -264,3 +264,33 @@ Runs
      - 0
      - 2,972 / 7,010; 2,053 / 5,490
      - ``r25_release_1_4.rst``
+   * - R26
+     - all four
+     - spare cells in the base layers: R25's hold census, the spare grid and placement, make signoff and make signoff LANES=1 in the working build (spares as placed cells, ``11e352b``); SIGNOFF PASS at tracker, tracker16 and chest16, chest failed only the recorded cell area; the own shift-edge and scan_en checks stopped on the spares (fixed)
+     - +28.5 (tracker), +27.0 (chest); +30.3 (tracker16), +35.9 (chest16)
+     - 0
+     - +3.7, +6.0; +7.7, +4.9
+     - 0
+     - 0
+     - 2,985 / 7,175; 2,081 / 5,586
+     - ``r26_spare_cells.rst``
+   * - R27
+     - chest, chest16
+     - the metal-only ECO stage, changes A and B on the development tops, the three stops; sign-off frozen, equiv, rtl and timing passing but for M1, which is not kept
+     - A: +23.9 (chest16), +27.0 (chest); B: +23.8, +27.0
+     - 0
+     - A: +9.5, +8.4; B: +3.8, +6.0
+     - 0
+     - not run
+     - n/a
+     - ``r27_metal_eco_stage.rst``
+   * - R28
+     - all four
+     - release 1.5's first build at ``75cb3f1``; tracker16 SIGNOFF PASS, chest16 failed electrical on two recovered hold cells (323.6 ps against 320 ps at SS); stopped
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``r28_release_1_5_first.rst``
