@@ -220,9 +220,11 @@ proc delay_pin {iterm kinds role} {
   return $spare
 }
 
-# The loads of a net farthest from its driver go to a spare buffer at the
-# nearest free place to them.
-proc split_net {net kinds role} {
+# A share of a net's loads goes to a spare buffer: the spare nearest to the
+# centre of the half farthest from the driver, and the loads nearest to that
+# spare. Half of a clock gate's 48 registers on one spare BUFx6f gave
+# 70.1 ps of clock slew at the 32-carrier top (R29), against 60 ps.
+proc split_net {net kinds role {share 0.5}} {
   global spare_reach
   set driver ""
   foreach iterm [$net getITerms] {
@@ -253,11 +255,16 @@ proc split_net {net kinds role} {
     puts "metal eco: no free spare of kind [join $kinds /] within $spare_reach um of ([format %.1f $x], [format %.1f $y]) for net [$net getName]"
     return ""
   }
+  lassign [centre $spare] spare_x spare_y
+  set count [expr {max(1, min([llength $loads] - 1, int(round($share * [llength $loads]))))}]
+  set taken [lrange [lsort -real -index 1 [lmap load $loads {
+    list [lindex $load 0] [expr {abs([lindex $load 2] - $spare_x) + abs([lindex $load 3] - $spare_y)}]
+  }]] 0 [expr {$count - 1}]]
   set branch [new_net [$spare getName]_y [$net getSigType]]
   move_pin [$spare findITerm A] $net
   move_pin [output_of $spare] $branch
-  foreach load $far { move_pin [lindex $load 0] $branch }
-  take_spare $spare "$role, [llength $far] of [llength $loads] loads of [$net getName]"
+  foreach load $taken { move_pin [lindex $load 0] $branch }
+  take_spare $spare "$role, [llength $taken] of [llength $loads] loads of [$net getName]"
   return $spare
 }
 
@@ -410,8 +417,14 @@ foreach action $actions {
       }
     }
     split {
+      set share 0.5
+      set kinds {}
+      foreach word $rest {
+        if {[regexp {^share=([0-9.]+)$} $word -> share]} continue
+        lappend kinds $word
+      }
       foreach net [dict get $targets $name] {
-        if {[split_net $net $rest "branch buffer"] eq ""} { stop "no free spare of kind [join $rest /] in reach to split [$net getName]" }
+        if {[split_net $net $kinds "branch buffer" $share] eq ""} { stop "no free spare of kind [join $kinds /] in reach to split [$net getName]" }
       }
     }
     gate {
