@@ -769,14 +769,13 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at the 32-carrier sign-off (R22). The 16-carrier build is
-not yet signed off (Helvite-CHEST specification, The 16-carrier build).
+Nothing is open at the sign-off of release 1.5 (R29), in either build.
 The known weaknesses are these:
 
-- Hold margins are thin, +2.3 ps at the partitions' scan inputs in shift,
-  +3.3 ps inside the partition and +3.7 ps flat in shift at FF, on top of
-  the 8 ps hold uncertainty. The layout stages repair hold to what
-  sign-off needs, with no padding of their own.
+- Hold margins are thin, +2.0 ps inside the 32-carrier partition, +5.9 ps
+  at its top and +5.8 ps flat at FF in release 1.5, on top of the 8 ps hold
+  uncertainty. The layout stages repair hold to what sign-off needs, with
+  no padding of their own.
 - Each memory is clocked through a clock gate on its chip enable, so a
   memory that replaces one of the models must not need clock edges
   without an access. Between accesses its output holds the last word
@@ -797,5 +796,8 @@ The known weaknesses are these:
   32-carrier views, so the two products cannot be read into one chip
   without renaming.
 - In the 16-carrier build the west column holds eight memories over one
-  VSS bump of the planned 5 x 3 array, and the drop there is measured only
-  once that build is laid out.
+  VSS bump of the planned 5 x 3 array, and the top's VSS drop at workload
+  is 1.80% against 2.0%.
+- A metal-only change rewires M1 wherever it connects a spare, and the
+  router also moves neighbouring wires, so each change must be signed off
+  and timed again as the integration notes above describe.

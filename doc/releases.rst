@@ -15,6 +15,46 @@ Figures that rest on the SRAMs' typical-only views (paths through a macro,
 macro power, the partition's views at the top, every drop figure) are
 estimates in every release.
 
+Release 1.5
+-----------
+
+Release 1.5 puts spare cells into the base layers of both builds and adds
+a metal-only ECO stage. It is the build of commit ``53d8278`` (run record
+R29): one clean checkout, with ``make signoff`` and ``make signoff
+LANES=1``, gave SIGNOFF PASS at ``tracker``, ``chest``, ``tracker16`` and
+``chest16``, and every own check, both sets of hand-off views and their
+read-back passed. ``signoff run --release`` on that build gave SIGNOFF
+PASS at all four levels. The RTL stays frozen at ``5fc3a4c``. The first
+build of the release, at ``75cb3f1`` (R28), failed sign-off's electrical
+check at the 16-carrier top, and R29 carries the fix.
+
+What changed:
+
+- Every level carries spare groups of 16 cells (Helvite-CHEST
+  specification, Spare cells), found by query on the layout and placed
+  after global placement: 17 groups at ``tracker``, 65 at ``chest``, 13
+  at ``tracker16`` and 50 at ``chest16``. Each stage after placement checks
+  every spare's master, place and ties (R26).
+- The metal-only ECO stage ``flow/metal_eco.tcl`` applies a change file
+  to a routed base with spares only, and stops on a start other than the
+  base's recorded digest, on a target that matches nothing and on a gate
+  with no spare in reach (R27). It is qualified by two change files on
+  both tops (R29). Release 1.5 uses no change.
+- The 16-carrier top's clock stage reads its own partition's view for the
+  partition's insertion delay, where it had read the 32-carrier
+  partition's view (R26, design review H1).
+- The ECO and the power recovery check data slews at SS in a session of
+  one mode and corner, 5% under the kit's limit, since the session of
+  every mode and corner read recovered cells at their old slews (R28,
+  design review H4).
+- The own shift-edge and ``scan_en`` checks and the floorplan check leave
+  the spares out (design review H2).
+
+The synthesized netlists of both builds are those of release 1.4, and the
+routed netlists are equal to release 1.4's register by register, in the
+functional mode, with the spare flops and clock gates as the only
+registers without a partner (``tools/release_equivalence.mk``, R29).
+
 Release 1.4
 -----------
 
@@ -312,7 +352,40 @@ Known weaknesses
 ----------------
 
 These are the weaknesses that we know of. The first group is new with
-release 1.4.
+release 1.5.
+
+- The tops' spares come to about 2.7% of their routed cells against the
+  plan's 1.5%, because their row area is strips round the partitions and
+  macros, and the reach alone sets the count. By area they are 1.7% of the
+  top's cells.
+- Groups that had to go into a pin strip are legalized with the design
+  and spread up to 44 um (one at ``chest16``, three at ``chest``), so
+  their cells are farther from the group's point than the reach assumes.
+- The sessions that time every mode and corner together read cells that
+  the power recovery swapped at their old slews (R28). Only the data slew
+  is checked again in a session of one mode and corner. Setup and hold
+  after the recovery still come from the joint session, and sign-off has
+  read them within a few ps so far.
+- Every cell pin is on M1, so a metal-only change always rewires M1, and
+  the frozen check keeps the base layers and placement but not M1.
+- The metal-only stage's end check (no cell added, removed, moved or
+  resized) was not seen to fail, because no change file can move a cell.
+  It compares the same digest that the moved-fill case failed.
+- The metal-only stage does not repair clock slew. Half of a clock gate's
+  48 registers on one spare BUFx6f reached 70.1 ps at SS (R29's first
+  change A), so a split now moves the share of the loads that its change
+  file gives, and that share is chosen by the block owner, not computed.
+- A change moves clocks and wires beyond its targets. At the 16-carrier
+  top change A raised the thinnest ends that it took, but the worst hold
+  at FF fell from +7.0 to +4.2 ps on a scan step that it did not list
+  (R29).
+- A group's two HB1xp67 spares are named with their kind and an index,
+  ``hold10`` and ``hold11``, which reads as one number.
+- The equivalence with release 1.4 pairs registers one to one and lets the
+  spare flops and clock gates stand unpaired by count, because the
+  checker's key for unread registers needs free registers.
+
+The weaknesses new with release 1.4:
 
 - The 16-carrier hand-off views are named apart in their files, but their
   cells keep the module names ``chest`` and ``tracker``. A chip that holds

@@ -912,10 +912,10 @@ the layout, never at typed coordinates, and legalized with the design.
 
 Count. The partitions' spares come to about 1.5% of their routed cells.
 The top's row area is strips round the partitions and macros, and the
-reach alone takes about 45 groups there, so its spares come to about 2.8%
+reach alone takes about 45 groups there, so its spares come to about 2.7%
 of its routed cells, and about 1.7% of its cell area.
 
-.. list-table:: Spare groups by level
+.. list-table:: Spare groups by level (release 1.5, R29)
    :header-rows: 1
 
    * - level
@@ -923,21 +923,21 @@ of its routed cells, and about 1.7% of its cell area.
      - spare cells
      - share of routed cells
    * - ``tracker``
-     - TRACKER_GROUPS
-     - TRACKER_CELLS
-     - TRACKER_SHARE
+     - 17
+     - 272
+     - 1.34% of 20,302
    * - ``chest``
-     - CHEST_GROUPS
-     - CHEST_CELLS
-     - CHEST_SHARE
+     - 65
+     - 1,040
+     - 2.73% of 38,045
    * - ``tracker16``
-     - TRACKER16_GROUPS
-     - TRACKER16_CELLS
-     - TRACKER16_SHARE
+     - 13
+     - 208
+     - 1.45% of 14,312
    * - ``chest16``
-     - CHEST16_GROUPS
-     - CHEST16_CELLS
-     - CHEST16_SHARE
+     - 50
+     - 800
+     - 2.74% of 29,217
 
 The die and both die goals are unchanged, and utilization rises by the
 spares' area, which the floorplan check reports.

@@ -294,3 +294,13 @@ Runs
      - n/a
      - n/a
      - ``r28_release_1_5_first.rst``
+   * - R29
+     - all four
+     - release 1.5 at ``53d8278``: make signoff of both builds from one clean checkout, SIGNOFF PASS at all four levels, every own check and both sets of views passing, release runs passing; the metal-only ECO qualified by changes A and B on both tops (stage at ``bc08fff``), frozen, equivalence, RTL and timing groups passing
+     - +26.8 (tracker), +34.1 (chest), +22.1 (flat); +28.8 (tracker16), +40.6 (chest16), +22.4 (flat 16)
+     - 0
+     - +2.0, +5.9, +5.8 (flat); +8.6, +7.0, +5.3 (flat 16)
+     - 0
+     - 0
+     - 2,983 / 7,163; 2,079 / 5,575
+     - ``r29_release_1_5.rst``
