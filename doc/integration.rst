@@ -13,7 +13,7 @@ column and two 256x64 in each partition.
 A second product, the 16-carrier build (levels ``chest16`` and
 ``tracker16``), comes from the same sources with one antenna lane. It has
 the same ports, clocks, modes and budgets, and only ``scan_in`` and
-``scan_out`` are wider by one bit. Its die is 260.1 x 162.5 um
+``scan_out`` are wider by two bits. Its die is 260.1 x 162.5 um
 (42,271 um2) with 84,662 standard cells
 (R25) and 16 memories of 128x64: two for each skew buffer, stacked
 in the west column, and two in each partition. Where the two builds
@@ -222,11 +222,13 @@ reset is low. Both may be asserted at any time and in any order. While
 ``test_mode`` is 1 the synchronizers hold both resets inactive.
 
 The readies fall one cycle before the core enters reset and rise after it
-has left it. ``llr_valid`` falls at the first edge of a core reset, also
-when the offered beat was not taken, so the decoder must not count an
-offered beat as delivered. The ring's previous node must send no packet
-from the assertion of ``ring_rst_n`` until three ``ring_clk`` cycles after
-its release, because a packet cut by the reset is misframed.
+has left it. ``llr_valid`` falls when the core enters reset, at the third
+``clk`` edge after ``rst_n`` falls (the fourth where ``rst_n`` falls close
+to an edge), also when the offered beat was not taken, so the decoder
+counts a beat as delivered only when it was taken. The ring's previous
+node must send no packet from the assertion of ``ring_rst_n`` until three
+``ring_clk`` cycles after its release, because a packet cut by the reset
+is misframed.
 
 Bring-up
 --------
@@ -293,7 +295,7 @@ The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
      - one in each chain that passes from the ring's flops to the core's,
        3 in all (R22)
    * - top, 37 chains (16 carriers)
-     - 32 to 67
+     - 32 to 68
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
        3 in all
@@ -584,7 +586,7 @@ loads the view of the mode that it times.
 In the shift and capture views every ``scan_in`` bit has setup and hold
 arcs, and every ``scan_out`` bit a clock-to-output arc, against the clock
 of its chain (``scan_clk_part<p>`` for bits ``8p`` to ``8p+7``,
-``scan_clk_top`` for bits 32 to 66, or 32 to 67 in the 16-carrier
+``scan_clk_top`` for bits 32 to 66, or 32 to 68 in the 16-carrier
 build). The capture views also time
 ``scan_en`` against all five scan clocks and the data and ring ports
 against ``scan_clk_top``. Shift is timed with ``scan_en`` switching, as
@@ -776,6 +778,10 @@ The known weaknesses are these:
   at its top and +5.8 ps flat at FF in release 1.5, on top of the 8 ps hold
   uncertainty. The layout stages repair hold to what sign-off needs, with
   no padding of their own.
+- No crosstalk delay or noise analysis was run on either level, and the
+  layout tool's crosstalk repair was off, so the chip's signal-integrity
+  sign-off must cover the block, above all the nets into and over the
+  partitions, where the hold margins are thinnest.
 - Each memory is clocked through a clock gate on its chip enable, so a
   memory that replaces one of the models must not need clock edges
   without an access. Between accesses its output holds the last word

@@ -64,7 +64,8 @@ for part of each symbol. Lanes with ``smp_lane_valid`` low are ignored,
 as are REs of carriers that are not admitted (see the specification) and,
 at one lane, REs of carriers 4 to 7.
 After a core reset, ``smp_ready`` and ``dmrs_ready`` stay low until a beat
-is offered on either port or an apply is pending.
+is offered on either port or an apply is pending, and then rise within
+three ``clk`` cycles.
 
 .. list-table:: North edge, estimates (budget 450 ps)
    :header-rows: 1
@@ -193,7 +194,7 @@ lowers ``smp_ready`` once the skew buffers fill. No LLR is lost.
      - in, out
      - ``4 x TRACKER_CHAINS + CHEST_CHAINS``: 67 at two lanes, 69 at one
      - scan chains, partition ``p`` on bits ``8p`` to ``8p+7``, the top's
-       own chains last (bits 32 to 66, or 32 to 67 at one lane)
+       own chains last (bits 32 to 66, or 32 to 68 at one lane)
 
 Register ring
 -------------
@@ -201,12 +202,14 @@ Register ring
 The ring carries packets of three bytes, each byte with ``ring_in_valid``
 high, in three consecutive ``ring_clk`` cycles: a hop count, a command
 byte (bit 7 set for a write, bits 6..0 the address) and a data byte. A node
-forwards every byte one cycle later. It decrements the hop count as it
-forwards it, and takes the packet when it receives a hop count of zero. For
-a write it loads the data byte into the register. For a read it replaces
-the data byte with the register's value. Idle cycles between packets are
-allowed, and a packet's bytes may not be split. Writes to read-only or
-unlisted addresses do nothing, and reads of unlisted addresses return 0.
+forwards every byte one cycle later. It takes the packet when it receives
+a hop count of zero. It decrements the hop count as it forwards it, so a
+packet that it takes leaves with 0xFF. For a write it loads the data byte
+into the register. For a read it replaces the data byte with the register's
+value. Idle cycles between packets are allowed, and a packet's bytes may
+not be split. Writes to read-only or unlisted addresses do nothing, and
+reads of unlisted addresses return 0. Bits that a register does not list
+read 0, and writes to them are ignored.
 
 .. list-table:: Registers (ring domain)
    :header-rows: 1
@@ -226,7 +229,8 @@ unlisted addresses do nothing, and reads of unlisted addresses return 0.
      - rw
      - 0
      - bit 0 ``APPLY``: write 1 to load the shadows, reads 1 until done;
-       bit 1 ``CLEAR``: with ``APPLY``, clears the status
+       bit 1 ``CLEAR``: with ``APPLY``, clears the status, and reads as
+       last written
    * - 0x02
      - ``LLR_SHIFT``
      - rw
@@ -266,7 +270,7 @@ writes are refused. An apply ends within 16 ``ring_clk`` cycles of its data
 byte, unless a Doppler or threshold register was written in the 32
 ``ring_clk`` cycles before it (16 at one lane). It then first waits for the step map to
 sweep all carriers. ``STATUS`` shows the core's status as of the last
-status transfer (at most a few ring cycles old).
+status transfer (at most ten ``ring_clk`` cycles old).
 
 Partition ports
 ---------------
@@ -413,7 +417,12 @@ cycles unless stated otherwise.
        used.
    * - two estimates for one carrier before a symbol
      - The newest complete one is used. Pair 0 of a new one withdraws the
-       older pending one.
+       older one if it reaches the partition before that one's reseed copy
+       starts. The copy starts when the carrier's previous symbol enters
+       group 30 (subcarrier 3240), or at the commit if that is later or the
+       carrier has had no symbol since a core reset, and ends within 300
+       cycles. A later pair 0 leaves the copied estimate to reseed the
+       symbol.
    * - estimate commit and the symbol's first RE of that carrier
      - A commit at ``dmrs`` 512 or more cycles before the symbol's first RE
        is accepted at ``smp`` is used from that symbol. A commit after the
@@ -476,16 +485,20 @@ cycles unless stated otherwise.
      - The overflow is kept, so the bit reads 1 after the apply.
    * - ``STATUS`` read and a new overflow
      - The order is free. The read shows the status of the last status
-       transfer, at most a few ring cycles old.
+       transfer, at most ten ``ring_clk`` cycles old.
    * - core reset and traffic
      - REs, LLRs and estimates in the block are dropped, among them a
        partial estimate sequence. ``smp_ready`` and ``dmrs_ready`` fall one
        cycle before the reset takes effect and rise after it ends.
-       ``llr_valid`` falls at the first edge of the reset, also when the
-       offered beat was not taken.
+       ``llr_valid`` falls when the core enters reset, at the third ``clk``
+       edge after ``rst_n`` falls (the fourth where ``rst_n`` falls close to
+       an edge), also when the offered beat was not taken. A beat taken up
+       to that edge is delivered.
    * - core reset and an apply
-     - An apply that is pending when the reset begins completes after the
-       reset ends, with the held values, and ``APPLY`` reads 1 until then.
+     - An apply that is pending when the reset begins completes within 16
+       ``ring_clk`` cycles after the reset ends (after the step map's sweep,
+       where a Doppler or threshold write calls for it), with the held
+       values, and ``APPLY`` reads 1 until then.
        An apply that completed before the reset is lost with the cleared
        shadows and must be repeated. Where the reset meets the acknowledge,
        either outcome may occur, and the shadows are never partly loaded.

@@ -61,10 +61,11 @@ and a write queue of four words lets reads take the SRAM first.
 
 Admission. A carrier's REs are admitted, or stop being admitted, only at
 its first-RE flag. After a core reset, and after an apply that enables a
-carrier, REs are discarded up to the carrier's next first-RE flag. An
-apply that disables a carrier lets the symbol in progress finish and stops
-admission at the next first-RE flag. Every admitted symbol therefore holds
-an even number of REs (3276), and pairing never crosses a symbol.
+carrier that is not being admitted, REs are discarded up to the carrier's
+next first-RE flag. An apply that disables a carrier lets the symbol in
+progress finish and stops admission at the next first-RE flag. Every
+admitted symbol therefore holds an even number of REs (3276), and pairing
+never crosses a symbol.
 
 Release. A carrier whose FIFO holds the first RE of a symbol at its head,
 and has not yet been released for it, waits. The waiting carriers are
@@ -74,15 +75,18 @@ released as follows.
   head symbol is the oldest are released. A symbol number ``a`` is older
   than ``b`` when ``(b - a) mod 16`` is 1 to 7.
 - When any carrier's FIFO holds 24 words or more (the high watermark),
-  every waiting carrier is released and the partition's sticky
-  skew-overflow status bit is set.
+  every waiting carrier is released, and if any was waiting, the
+  partition's sticky skew-overflow status bit is set.
 - A released carrier issues REs in its slots until the last RE of the
   symbol (subcarrier 3275) has been issued, and then waits again.
 
 A carrier whose fiber delay puts it one symbol behind the others is
-released alone for that symbol (its head is older), and joins the others at
-the next. A slot issues an RE only when the LLR merge holds a credit for
-the partition, so the partition pipeline never stalls.
+released alone for that symbol (its head is older). Unless the others'
+traffic pauses meanwhile, their FIFOs reach the high watermark, which
+releases them and sets the overflow bit, so the carrier joins them only at
+the first symbol that they all wait for. A slot issues an RE only when the
+LLR merge holds a credit for the partition, so the partition pipeline
+never stalls.
 
 Estimates enter on the north edge as 128-bit beats, two 64-bit channel
 entries each (groups ``2k`` and ``2k+1`` for pair ``k``). The top sends
@@ -243,10 +247,10 @@ symbol.
 
 Estimate acceptance. A carrier's pairs are sent in order, 0 to 15, with
 the last flag on pair 15. Pair 0 starts a new estimate and withdraws any
-pending reseed of that carrier. A beat that does not continue the
-carrier's current sequence is dropped and ends the sequence without a
-commit. After a reset a carrier's beats are dropped until its pair 0
-arrives. The last beat of a complete sequence commits the estimate.
+reseed of that carrier whose copy has not started. A beat that does not
+continue the carrier's current sequence is dropped and ends the sequence
+without a commit. After a reset a carrier's beats are dropped until its
+pair 0 arrives. The last beat of a complete sequence commits the estimate.
 
 Memories
 --------
