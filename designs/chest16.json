@@ -105,7 +105,9 @@
       "+test=config",
       "+test=skew",
       "+test=reseed",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=workload_offset",
+      "+test=scan_entry"
     ]
   },
   "spec": "doc/specification.rst",

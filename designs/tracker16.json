@@ -68,7 +68,9 @@
       "+test=config",
       "+test=skew",
       "+test=reseed",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=workload_offset",
+      "+test=scan_entry"
     ],
     "instance": "dut.u_tracker0"
   },

@@ -73,10 +73,14 @@ run or flow run that covers it. Bench runs are named by their plusargs.
      - the first floorplan run
    * - R8
      - After a release, rounds alternate eight reads and none, and at the
-       full lane rate three words wait every other round.
-     - minor
-     - A write queue of four words with reads first.
-     - ``test=skew``
+       full lane rate three words wait every other round. ``smp_ready`` is
+       the AND of the four lanes' room, so where the partitions' symbols
+       start at an offset, their low phases add up. With four words the
+       block kept 72% to 86% of full load at offsets of 5 to 125 cycles.
+     - serious
+     - A write queue of eight words with reads first, whose room falls
+       once more than six words wait.
+     - ``test=skew``, ``test=workload_offset``
    * - R9
      - With the gate test enable on ``test_mode``, gates stay open and
        resets forced off through capture, so their logic is untestable.
@@ -433,8 +437,8 @@ found.
      - With the chain counts fixed in the package, the top's chains at one
        lane would lie 5.5% from the partitions', over the 5% rule.
      - serious
-     - The counts follow ``LANES`` in the package (the top 35 chains at two
-       lanes, 37 at one), and the flow reads them from the package.
+     - The counts follow ``LANES`` in the package (the top 40 chains at two
+       lanes, 43 at one), and the flow reads them from the package.
      - the chains check of both builds (run record R25)
    * - D3
      - The smaller die carries 5 x 3 bumps, with one VSS bump in the west
@@ -695,3 +699,40 @@ stage (R27) and the first build of release 1.5 (R28) found these cases.
      - The change's configurations keep the base layers, placement, pins,
        pin order, outline and ports, and not M1.
      - the frozen checks of both changes (R27, R29)
+
+Ninth table: the skew queue and the check arming of release 1.6
+---------------------------------------------------------------
+
+The write queue of eight words and the arming of the assertions by reset
+and ``test_mode`` were read against the chain limits, the scan entry and
+the reset sequence of the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Four more queue words in each skew buffer add 1,676 flops at the
+       top, so its 35 chains would hold 404 flops, over the 400 limit and
+       14% from the partitions' chains. At one lane the 37 chains would
+       lie 16% from them.
+     - serious
+     - The top has 40 chains at two lanes and 43 at one, so the scan bus
+       is 72 and 75 bits wide.
+     - the chains check of both builds (R30)
+   * - J2
+     - The partitions shift 2 to 8 ns after the top, so at a scan entry a
+       partition takes the top's RE register a period early, and the
+       spacing and credit counts are off until a reset. The assertions,
+       enabled by the reset alone, failed in shift and at the first edge
+       after the clocks restart.
+     - minor
+     - Each level arms its assertions once a reset has lasted eight cycles,
+       and ``test_mode`` disarms them until the next such reset. The SRAM
+       wrappers' ``scan_en`` check stays on.
+     - ``test=scan_entry``

@@ -275,8 +275,8 @@ Scan
 
 The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
 16-carrier block 69 chains of 271 to 274 flops (R25).
-``scan_in`` and ``scan_out`` are 67 bits wide in the 32-carrier build and
-69 bits in the 16-carrier build, with their pins on the south edge.
+``scan_in`` and ``scan_out`` are 72 bits wide in the 32-carrier build and
+75 bits in the 16-carrier build, with their pins on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +289,13 @@ The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
      - ``8p`` to ``8p+7``
      - ``scan_clk_part<p>``
      - none
-   * - top, 35 chains (32 carriers)
-     - 32 to 66
+   * - top, 40 chains (32 carriers)
+     - 32 to 71
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
        3 in all (R22)
-   * - top, 37 chains (16 carriers)
-     - 32 to 68
+   * - top, 43 chains (16 carriers)
+     - 32 to 74
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
        3 in all
@@ -586,7 +586,7 @@ loads the view of the mode that it times.
 In the shift and capture views every ``scan_in`` bit has setup and hold
 arcs, and every ``scan_out`` bit a clock-to-output arc, against the clock
 of its chain (``scan_clk_part<p>`` for bits ``8p`` to ``8p+7``,
-``scan_clk_top`` for bits 32 to 66, or 32 to 68 in the 16-carrier
+``scan_clk_top`` for bits 32 to 71, or 32 to 74 in the 16-carrier
 build). The capture views also time
 ``scan_en`` against all five scan clocks and the data and ring ports
 against ``scan_clk_top``. Shift is timed with ``scan_en`` switching, as

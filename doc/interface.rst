@@ -192,9 +192,9 @@ lowers ``smp_ready`` once the skew buffers fill. No LLR is lost.
        specification, Scan enable timing)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``4 x TRACKER_CHAINS + CHEST_CHAINS``: 67 at two lanes, 69 at one
+     - ``4 x TRACKER_CHAINS + CHEST_CHAINS``: 72 at two lanes, 75 at one
      - scan chains, partition ``p`` on bits ``8p`` to ``8p+7``, the top's
-       own chains last (bits 32 to 66, or 32 to 68 at one lane)
+       own chains last (bits 32 to 71, or 32 to 74 at one lane)
 
 Register ring
 -------------
@@ -378,7 +378,7 @@ cycles unless stated otherwise.
    * - requests
      - outcome
    * - skew buffer read and write in one cycle
-     - The read goes first, and the word waits in the write queue of four
+     - The read goes first, and the word waits in the write queue of eight
        words. A word is read only after its write has reached the memory, so
        a read never meets its own word in the queue.
    * - RE issue and credit return in one cycle, with no credit left

@@ -57,7 +57,11 @@ buffer for lane ``p`` keeps one FIFO per carrier in a 256x128 SRAM
 one lane. Two REs of a carrier form
 one 128-bit word, the first RE in the low half. Because the macro has no
 write mask, a pairing register per carrier holds the first RE of a word,
-and a write queue of four words lets reads take the SRAM first.
+and a write queue of eight words lets reads take the SRAM first. The
+lane's room falls once more than six words wait. Every partition's reads
+come in bursts of eight, and ``smp_ready`` is the AND of the four lanes'
+room, so the queue must also cover partitions whose symbols start at any
+offset from one another.
 
 Admission. A carrier's REs are admitted, or stop being admitted, only at
 its first-RE flag. After a core reset, and after an apply that enables a
@@ -680,9 +684,9 @@ its own. No chain ends on a synchronizer's first stage.
 
 The package sets the chain counts, and the flow reads them from it at the
 build's lane count. Each partition has 8 chains in both builds. The top
-has 35 chains at two lanes and 37 at one, so the scan bus is 67 bits wide
-in the 32-carrier build and 69 bits in the 16-carrier build. With the top
-held at 35 chains, the one-lane chains would lie 5.5% apart.
+has 40 chains at two lanes and 43 at one, so the scan bus is 72 bits wide
+in the 32-carrier build and 75 bits in the 16-carrier build. With the top
+held at 40 chains, the one-lane chains would lie 7.6% apart.
 
 Chains are stitched gate by gate. A step from one clock gate's flops to
 another's is timed over two branches of the tree that part near its root,

@@ -94,6 +94,26 @@ module chest
     .gate_next       (gate_next)
   );
 
+  // CHECK ARMING
+  // The assertions start once a reset has lasted eight cycles, and test mode
+  // disarms them until the next such reset, because scan leaves every
+  // register arbitrary. The pattern keeps a random start state from arming
+  // them early.
+  logic [7:0]  reset_history;
+  logic [15:0] check_arm;
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], core_rst_sync_n};
+    if (test_mode) begin
+      check_arm <= '0;
+    end else if (reset_history == 8'h00) begin
+      check_arm <= 16'h5A3C;
+    end
+  end
+
+  assign checks_armed = (check_arm == 16'h5A3C) && !test_mode;
+
   // CONFIGURATION
   logic [PARTITIONS-1:0][7:0]  cfg_enable;
   logic [PARTITIONS-1:0][23:0] cfg_step;
@@ -134,6 +154,7 @@ module chest
   chest_skew u_skew0 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .checks_armed  (checks_armed),
     .scan_en       (scan_en),
     .in_valid      (lane_take[0]),
     .in_carrier    (smp_carrier[2:0]),
@@ -156,6 +177,7 @@ module chest
   chest_skew u_skew1 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .checks_armed  (checks_armed),
     .scan_en       (scan_en),
     .in_valid      (lane_take[1]),
     .in_carrier    (smp_carrier[5:3]),
@@ -178,6 +200,7 @@ module chest
   chest_skew u_skew2 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .checks_armed  (checks_armed),
     .scan_en       (scan_en),
     .in_valid      (lane_take[2]),
     .in_carrier    (smp_carrier[8:6]),
@@ -200,6 +223,7 @@ module chest
   chest_skew u_skew3 (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_sync_n),
+    .checks_armed  (checks_armed),
     .scan_en       (scan_en),
     .in_valid      (lane_take[3]),
     .in_carrier    (smp_carrier[11:9]),
@@ -434,6 +458,7 @@ module chest
   chest_merge u_merge (
     .clk                (core_gated_clk),
     .rst_n              (core_rst_sync_n),
+    .checks_armed       (checks_armed),
     .soft_valid         (llr_valid_q),
     .soft_carrier       (llr_carrier_q),
     .soft_symbol        (llr_symbol_q),

@@ -4,6 +4,7 @@ module chest_merge
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              checks_armed,   // assertions only
 
   // PARTITION LLRS
   input  logic [PARTITIONS-1:0]             soft_valid,
@@ -112,7 +113,7 @@ module chest_merge
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (!(soft_valid[p] && count_q == NW'(LLR_DEPTH) && !pop))
           else $error("merge FIFO overflow");
       end

@@ -21,7 +21,7 @@ package chest_pkg;
   // SKEW BUFFER
   localparam int SKEW_WORDS = 32;       // words of one carrier's FIFO
   localparam int SKEW_WATERMARK = 24;   // high watermark in words
-  localparam int SKEW_QUEUE = 4;        // write queue in words
+  localparam int SKEW_QUEUE = 8;        // write queue in words
   localparam int SYMBOL_LAST = SUBCARRIERS - 1;
 
   // LLR MERGE
@@ -44,7 +44,7 @@ package chest_pkg;
   // The top's count follows the lanes, so that its chains stay within 2% of
   // the partitions' (2,187 and 10,045 flops at one lane in first synthesis).
   localparam int TRACKER_CHAINS = 8;
-  localparam int CHEST_CHAINS = (LANES == 2) ? 35 : 37;
+  localparam int CHEST_CHAINS = (LANES == 2) ? 40 : 43;
   localparam int SCAN_WIDTH = PARTITIONS * TRACKER_CHAINS + CHEST_CHAINS;
 
 endpackage

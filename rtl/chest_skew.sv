@@ -4,6 +4,7 @@ module chest_skew
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_armed,   // assertions only
   input  logic        scan_en,
 
   // SAMPLE LANE
@@ -419,7 +420,7 @@ module chest_skew
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(complete && queue_count_q == (QW+1)'(SKEW_QUEUE) && !queue_pop))
         else $error("skew write queue overflow");
       assert (!(complete && fill[lane_index] == PW'(SKEW_WORDS)))

@@ -26,9 +26,7 @@ module tracker
   // verilator lint_on UNUSEDSIGNAL
   input  logic [23:0]               cfg_step,
   input  logic [4:0]                cfg_llr_shift,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic                      test_mode,      // no reset synchronizer here
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic                      test_mode,      // assertions only
   input  logic                      scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [TRACKER_CHAINS-1:0] scan_in,        // stitched in the layout
@@ -278,19 +276,23 @@ module tracker
   // CHECK ARMING
   // The checks start once a reset has lasted eight cycles. The pattern that
   // such a reset loads keeps a random or all-ones start state, and a reset
-  // glitch from the top before its own reset, from arming them early.
+  // glitch from the top before its own reset, from arming them early. Scan
+  // leaves every register arbitrary, so test mode disarms them until the
+  // next such reset.
   logic [7:0] reset_history;
   logic [15:0] check_arm;
   logic checks_armed;
 
   always_ff @(posedge core_clk) begin
     reset_history <= {reset_history[6:0], rst_n};
-    if (reset_history == 8'h00) begin
+    if (test_mode) begin
+      check_arm <= '0;
+    end else if (reset_history == 8'h00) begin
       check_arm <= 16'h5A3C;
     end
   end
 
-  assign checks_armed = (check_arm == 16'h5A3C);
+  assign checks_armed = (check_arm == 16'h5A3C) && !test_mode;
 
   tracker_state u_state (
     .clk            (core_clk),
@@ -327,6 +329,7 @@ module tracker
   tracker_estimate u_estimate (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .checks_armed     (checks_armed),
     .est_valid        (est_valid),
     .est_ready        (est_ready),
     .est_carrier      (est_carrier),
@@ -348,6 +351,7 @@ module tracker
   tracker_store u_store (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .checks_armed     (checks_armed),
     .scan_en          (scan_en),
     .entry_valid      (re_valid),
     .entry_carrier    (entry_carrier),

@@ -4,6 +4,7 @@ module tracker_estimate
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    checks_armed,   // assertions only
 
   input  logic                    est_valid,
   output logic                    est_ready,
@@ -113,22 +114,6 @@ module tracker_estimate
   assign commit_carrier = beat_carrier;
   assign withdraw_valid = load && (est_pair == 4'd0);
   assign withdraw_carrier = carrier;
-
-  // The checks start once a reset has lasted eight cycles. The pattern that
-  // such a reset loads keeps a random or all-ones start state, and a reset
-  // glitch from the top before its own reset, from arming them early.
-  logic [7:0] reset_history;
-  logic [15:0] check_arm;
-  logic checks_armed;
-
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[6:0], rst_n};
-    if (reset_history == 8'h00) begin
-      check_arm <= 16'h5A3C;
-    end
-  end
-
-  assign checks_armed = (check_arm == 16'h5A3C);
 
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n && accept) begin

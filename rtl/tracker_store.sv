@@ -4,6 +4,7 @@ module tracker_store
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    checks_armed,   // assertions only
   input  logic                    scan_en,
 
   input  logic                    entry_valid,
@@ -296,23 +297,6 @@ module tracker_store
       group[entry_carrier] <= entry_start ? 5'd0 : group[entry_carrier] + 5'd1;
     end
   end
-
-  // CHECKS
-  // The checks start once a reset has lasted eight cycles. The pattern that
-  // such a reset loads keeps a random or all-ones start state, and a reset
-  // glitch from the top before its own reset, from arming them early.
-  logic [7:0] reset_history;
-  logic [15:0] check_arm;
-  logic checks_armed;
-
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[6:0], rst_n};
-    if (reset_history == 8'h00) begin
-      check_arm <= 16'h5A3C;
-    end
-  end
-
-  assign checks_armed = (check_arm == 16'h5A3C);
 
   // Prefetches and write-backs of a group change must be done by the next.
   always_ff @(posedge clk) begin

@@ -1574,6 +1574,96 @@ module chest_tb;
     wait_drained();
   endtask
 
+  // Radio heads at different fiber delays: each partition's carriers start
+  // together and partition p starts an offset after partition p - 1. The
+  // block must keep pace with full load at every offset, so the rate is
+  // taken over the output span less the three offsets.
+  task automatic test_workload_offset();
+    int offsets [3] = '{5, 52, 125};
+    start_clean();
+    new_streams(15);
+    configure(every_carrier());
+    estimates_all(0);
+    wait_estimates();
+    tick(600);
+    foreach (offsets[k]) begin
+      real start;
+      longint words;
+      longint rate;
+      start = real'(cycle + 20);
+      words = words_out;
+      first_out = -1;
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int c = 0; c < CARRIERS; c++) launch(p, c, start + real'(offsets[k] * p), 2, 0);
+      samples_on = 1;
+      wait_drained(400000);
+      if (last_out - first_out > 3 * offsets[k]) begin
+        rate = ((words_out - words) * 1000) / (last_out - first_out - 3 * offsets[k]);
+        $display("FIGURE re_per_kcycle_offset_%0d %0d", offsets[k], rate);
+        if (rate * 8 < 2980 * CARRIERS)
+          fail($sformatf("throughput %0d REs per 1000 cycles with partitions %0d cycles apart", rate, offsets[k]));
+      end else fail("no LLR words");
+      tick(600);
+    end
+    expect_status(0, "after the offset workloads");
+  endtask
+
+  // Scan entered with REs in flight: clk stopped, test_mode and scan_en
+  // raised, then shift and capture on the five scan clocks. The bench's own
+  // checks rest from then until the resets, but every assertion of the
+  // design stays on. Both resets, asserted before the clocks start again,
+  // and an apply bring the block back, and a symbol of every carrier is
+  // checked.
+  task automatic test_scan_entry();
+    start_clean();
+    new_streams(15);
+    configure(every_carrier());
+    estimates_all(0);
+    wait_estimates();
+    tick(600);
+    launch_all(real'(cycle + 20), 1, 300);
+    tick(2000 + noise.below(3000));
+    checks_armed = 0;
+    samples_on = 0;
+    @(negedge clk);
+    clk_stopped = 1;
+    #(period_ns);
+    test_mode = 1;
+    scan_en = 1;
+    #1;
+    scan_clocks_on = 1;
+    tick(40);
+    @(posedge scan_clk_part3);
+    #0.5;
+    scan_en = 0;
+    tick(20);
+    @(negedge scan_clk_part3);
+    scan_clocks_on = 0;
+    #2;
+    test_mode = 0;
+    #1;
+    // both resets go low while the clocks are still stopped
+    rst_n = 0;
+    ring_rst_n = 0;
+    #1;
+    clk_stopped = 0;
+    foreach (streams[p, c]) streams[p][c].cut_symbol();
+    sample_held = 0;
+    smp_valid = 0;
+    estimate_queue.delete();
+    estimate_held = 0;
+    dmrs_valid = 0;
+    tick(4);
+
+    start_clean();
+    configure(every_carrier());
+    estimates_all(1);
+    wait_estimates();
+    tick(600);
+    launch_all(real'(cycle + 20), 1, 300);
+    wait_drained();
+  endtask
+
   // RUN
 
   function automatic longint run_limit(string name);
@@ -1581,6 +1671,7 @@ module chest_tb;
       "idle": return 40000;
       "workload", "gaps", "skew": return 140000;
       "stall": return 160000;
+      "workload_offset": return 340000;
       default: return 260000;
     endcase
   endfunction
@@ -1631,6 +1722,8 @@ module chest_tb;
       "skew": test_skew();
       "reseed": test_reseed();
       "gaps": test_gaps();
+      "workload_offset": test_workload_offset();
+      "scan_entry": test_scan_entry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tick(20);
