@@ -724,7 +724,7 @@ the reset sequence of the integration notes.
      - serious
      - The top has 40 chains at two lanes and 43 at one, so the scan bus
        is 72 and 75 bits wide.
-     - the chains check of both builds (R30)
+     - the chains check of both builds (R31)
    * - J2
      - The partitions shift 2 to 8 ns after the top, so at a scan entry a
        partition takes the top's RE register a period early, and the

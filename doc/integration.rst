@@ -6,16 +6,16 @@ carriers at 983.04 MHz. It holds four copies of the partition ``tracker``
 in a 2x2 array, with the top's own logic in strips round them: the skew
 buffers on the west side, the LLR merge on the east side, the estimate
 router on the north side and the ring, clocking and test logic on the south
-side. The die is 316.3 x 197.6 um (62,520 um2) and holds 117,603
-standard cells (R22) and twelve memories, four 256x128 in the west
+side. The die is 319.0 x 199.3 um (63,570 um2) and holds 122,376
+standard cells (R31) and twelve memories, four 256x128 in the west
 column and two 256x64 in each partition.
 
 A second product, the 16-carrier build (levels ``chest16`` and
 ``tracker16``), comes from the same sources with one antenna lane. It has
 the same ports, clocks, modes and budgets, and only ``scan_in`` and
-``scan_out`` are wider by two bits. Its die is 260.1 x 162.5 um
-(42,271 um2) with 84,662 standard cells
-(R25) and 16 memories of 128x64: two for each skew buffer, stacked
+``scan_out`` are wider by two bits. Its die is 262.2 x 164.2 um
+(43,047 um2) with 89,131 standard cells
+(R31) and 16 memories of 128x64: two for each skew buffer, stacked
 in the west column, and two in each partition. Where the two builds
 differ, the sections below give both.
 
@@ -23,13 +23,10 @@ We give here what a chip team needs to place the block, feed it and test
 it. Port meanings and registers are in *Helvite-CHEST interface*, and the
 outcome of every meeting of requests in its section *Where requests meet*.
 The arithmetic and the derivation of the sizes are in *Helvite-CHEST
-specification*. Figures name the run record they come from. The
-32-carrier figures here are those of release 1.3 (R22). Release 1.4
-rebuilt the 32-carrier block with two macro scopes renamed and one clock
-buffer sized up, and its figures (R25), which the README gives, stay
-within a few picoseconds and a few tenths of a percent of these. Timing
-and power that pass through the memories rest on their typical-only
-Liberty views, so they are marked as estimates.
+specification*. Figures name the run record they come from. The figures
+here are those of release 1.6 (R31), for both builds. Timing and power
+that pass through the memories rest on their typical-only Liberty views,
+so they are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -113,23 +110,23 @@ derate on cells and wires (10% on the memories).
      - result
      - run
    * - top, its partitions by their views
-     - setup +21.9 ps (func SS), hold +2.3 ps (shift FF)
-     - R22
+     - setup +33.8 ps (func SS), hold +6.2 ps (func FF)
+     - R31
    * - partition
-     - setup +27.7 ps (func SS), hold +3.3 ps (FF)
-     - R22
+     - setup +28.3 ps (func SS), hold +8.3 ps (FF)
+     - R31
    * - flat across the hierarchy
-     - setup +22.0 ps (func SS), hold +3.7 ps (shift FF)
-     - R22
+     - setup +22.0 ps (func SS), hold +6.1 ps (FF)
+     - R31
    * - 16-carrier top, its partitions by their views
-     - setup +32.7 ps (func SS), hold +5.2 ps (capture FF)
-     - R25
+     - setup +38.4 ps (func SS), hold +5.6 ps (FF)
+     - R31
    * - 16-carrier partition
-     - setup +28.4 ps (func SS), hold +8.0 ps (FF)
-     - R25
+     - setup +27.4 ps (func SS), hold +2.8 ps (FF)
+     - R31
    * - 16-carrier, flat across the hierarchy
-     - setup +22.3 ps (func SS), hold +6.2 ps (FF)
-     - R25
+     - setup +22.0 ps (func SS), hold +5.6 ps (FF)
+     - R31
 
 Clocks and modes
 ----------------
@@ -165,8 +162,8 @@ Clocks and modes
 
 All clocks have a 50% duty cycle. The scan clocks share one period, and
 each partition's edge must follow the previous clock's by 2 ns, with the
-top's edge 2 ns after partition 3's. Adjacent edges are at least 1.792 ns
-apart at the flops (P0 to P1 at SS, R22), against the required 1.6 ns.
+top's edge 2 ns after partition 3's. Adjacent edges are at least 1.795 ns
+apart at the flops (P0 to P1 at SS, R31), against the required 1.6 ns.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -273,8 +270,8 @@ Rates and back-pressure
 Scan
 ----
 
-The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
-16-carrier block 69 chains of 271 to 274 flops (R25).
+The 32-carrier block has 72 chains of 353 to 354 flops, and the
+16-carrier block 75 chains of 272 to 274 flops (R31).
 ``scan_in`` and ``scan_out`` are 72 bits wide in the 32-carrier build and
 75 bits in the 16-carrier build, with their pins on the south edge.
 
@@ -293,7 +290,7 @@ The 32-carrier block has 67 chains of 353 to 356 flops (R22), and the
      - 32 to 71
      - ``scan_clk_top``
      - one in each chain that passes from the ring's flops to the core's,
-       3 in all (R22)
+       3 in all (R31)
    * - top, 43 chains (16 carriers)
      - 32 to 74
      - ``scan_clk_top``
@@ -317,7 +314,7 @@ The scan flops have only an inverting output, so a chain inverts its data
 once per flop, and the pattern generator must take each chain's parity from
 its length. No chain ends on the first stage of a synchronizer.
 
-A load of the longest chain takes 356 shift cycles, or 3.56 us at
+A load of the longest chain takes 354 shift cycles, or 3.54 us at
 100 MHz, in the 32-carrier build, and 274 shift cycles in
 the 16-carrier build.
 
@@ -329,7 +326,7 @@ late in the scan period: after the edges of all four partitions and before
 the top's next edge. The tester drives it from the edge of
 ``scan_clk_top``, and the new value must reach the block's pin 8.2 to
 8.9 ns after that edge, counted from the clock's mean arrival at the top's
-registers (0.52 ns at SS, 0.30 ns at FF in R22). At the pins that is
+registers (0.53 ns at SS, 0.31 ns at FF in R31). At the pins that is
 about 0.50 to 1.42 ns after the edge of ``scan_clk_part3``. The
 top takes the change at its next ``scan_clk_top`` edge and each partition at
 its edge of the next period, so every level captures in the same period, in
@@ -346,7 +343,7 @@ kit's clock gates and leaves every flop behind a gate untimed. A chip's STA
 of shift must do the same. Each level builds a buffer tree for it from its
 pin, which repair then sizes.
 
-.. list-table:: Arrival of ``scan_en`` at the partitions' pins (32 carriers, R22, SS and FF)
+.. list-table:: Arrival of ``scan_en`` at the partitions' pins (32 carriers, R31, SS and FF)
    :header-rows: 1
 
    * - pin
@@ -359,27 +356,27 @@ pin, which repair then sizes.
      - 8.9 ns
    * - partition 0, ``scan_en``
      - its clock edge at its pin
-     - 6.42 ns
-     - 7.39 ns
+     - 6.44 ns
+     - 7.43 ns
    * - partition 1, ``scan_en``
      - its clock edge at its pin
-     - 4.47 ns
-     - 5.46 ns
+     - 4.50 ns
+     - 5.53 ns
    * - partition 2, ``scan_en``
      - its clock edge at its pin
-     - 2.46 ns
-     - 3.48 ns
+     - 2.47 ns
+     - 3.50 ns
    * - partition 3, ``scan_en``
      - its clock edge at its pin
-     - 0.49 ns
-     - 1.51 ns
+     - 0.50 ns
+     - 1.54 ns
 
 A partition allows ``scan_en`` at its pin from its clock edge to 8 ns after
-it, and the top meets that. The window leaves 357 ps of setup at the
-top's flops and SRAM gates and 405 ps of hold at the partitions (worst of
-SS and FF, R22). In the 16-carrier build the arrivals are
-0.46 to 7.35 ns after the partitions' clock edges (FF and SS) and the window leaves 341 ps of setup at the top's flops and SRAM gates and 383 ps of hold at the partitions
-(R25).
+it, and the top meets that. The window leaves 350 ps of setup at the
+top's flops and SRAM gates and 401 ps of hold at the partitions (worst of
+SS and FF, R31). In the 16-carrier build the arrivals are
+0.43 to 7.38 ns after the partitions' clock edges (FF and SS) and the window leaves 305 ps of setup at the top's flops and SRAM gates and 352 ps of hold at the partitions
+(R31).
 The tester must keep within the window, which holds for every layout that
 passes sign-off.
 
@@ -393,9 +390,9 @@ Power
 The 32-carrier block is fed from one bump array of 6 x 4 bumps on a 50 um
 pitch, centred on the die, with VDD and VSS alternating as a checkerboard
 (12 of each). The pads are 16 um square and the first bump is at
-(33.2, 23.8) um. The 16-carrier block has 5 x 3 bumps on the same pitch
+(34.5, 24.6) um. The 16-carrier block has 5 x 3 bumps on the same pitch
 and pads, VDD on 8 and VSS on 7. Its array is moved 16.2 um west of the
-centre, toward the skew macros, with the first bump at (13.8, 31.3) um
+centre, toward the skew macros, with the first bump at (14.9, 32.1) um
 (Helvite-CHEST specification, The 16-carrier build).
 The bump list in the views gives each bump's name, net and position. The grid uses these layers.
 
@@ -415,8 +412,8 @@ The bump list in the views gives each bump's name, net and position. The grid us
      - M1, M2, M5, M6
      - rails, and M5 and M6 at a 5.4 um pitch. The M5 offset is computed so
        that each channel between partition columns holds as many straps of
-       each rail as fit with 1 um to each halo (1.3 um in the 32-carrier
-       build, 2.4 um in the 16-carrier build)
+       each rail as fit with 1 um to each halo (5.2 um in the 32-carrier
+       build, 0.3 um in the 16-carrier build)
    * - top
      - M7
      - 0.544 um at a 10.8 um pitch, over the partitions' M6 pins
@@ -449,43 +446,43 @@ memories' typical views and are estimates.
    * - top grid
      - 1.8%
      - workload
-     - VDD 1.12%, VSS 0.91%
-     - R22
+     - VDD 1.20%, VSS 1.13%
+     - R31
    * - partition grid
      - 0.6%
      - workload
-     - VDD 0.14%, VSS 0.15%
-     - R22
+     - VDD 0.14%, VSS 0.14%
+     - R31
    * - bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 1.60% (P3 VDD)
-     - R22
+     - 1.75% (top VDD)
+     - R31
    * - each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 1.20% (P3 window)
-     - R22
+     - 1.22% (P2 window)
+     - R31
    * - 16-carrier top grid
      - 2.0%
      - workload
-     - VDD 1.16%, VSS 1.80%
-     - R25
+     - VDD 1.16%, VSS 1.89%
+     - R31
    * - 16-carrier partition grid
      - 0.4%
      - workload
-     - VDD 0.18%, VSS 0.15%
-     - R25
+     - VDD 0.14%, VSS 0.14%
+     - R31
    * - 16-carrier, bump to cell, whole hierarchy
      - 3%
      - 1.25 times full load
-     - 1.84%, top VSS
-     - R25
+     - 1.96%, top VSS
+     - R31
    * - 16-carrier, each 2 ns shift window, flat
      - 3%
      - energy switched in the window over its length
-     - 1.32% worst (P2 window)
-     - R25
+     - 1.18% worst (P1 window)
+     - R31
 
 .. list-table:: Power (32 carriers unless named)
    :header-rows: 1
@@ -495,49 +492,49 @@ memories' typical views and are estimates.
      - corner
      - run
    * - idle (clock running, no samples or estimates), standard cells
-     - 1.97 mW
+     - 2.06 mW
      - SS
-     - R22
+     - R31
    * - full load, standard cells
-     - 42.67 mW
+     - 43.45 mW
      - SS
-     - R22
+     - R31
    * - workload, standard cells (sign-off)
-     - 48.38 mW, of which 7.87 mW for each partition
+     - 49.19 mW, of which 7.92 mW for each partition
      - TT
-     - R22
+     - R31
    * - workload, whole block with memories (estimate)
-     - 81.83 mW, of which 12.19 mW for each partition
+     - 82.66 mW, of which 12.25 mW for each partition
      - TT
-     - R22
+     - R31
    * - shift window of ``scan_clk_top``
-     - 33.56 mW over 2.0 ns
+     - 35.88 mW over 2.0 ns
      - SS
-     - R22
+     - R31
    * - shift window of ``scan_clk_part0`` to ``scan_clk_part3``
-     - 16.34, 21.67, 16.45 and 16.39 mW over 2.0 ns
+     - 15.98, 21.89, 16.07 and 16.03 mW over 2.0 ns
      - SS
-     - R22
+     - R31
    * - 16-carrier, idle, standard cells
-     - 1.40 mW
+     - 1.50 mW
      - SS
-     - R25
+     - R31
    * - 16-carrier, full load, standard cells
-     - 25.99 mW
+     - 26.30 mW
      - SS
-     - R25
+     - R31
    * - 16-carrier, workload, standard cells (sign-off)
-     - partition 4.583 mW, top 11.426 mW
+     - partition 4.587 mW, top 11.767 mW
      - TT
-     - R25
+     - R31
    * - 16-carrier, workload, whole block with memories (estimate)
-     - 71.71 mW
+     - 72.05 mW
      - TT
-     - R25
+     - R31
    * - 16-carrier, shift windows of the five scan clocks
-     - 30.98, 13.39, 20.75, 13.43 and 13.39 mW over 2.0 ns
+     - 33.04, 13.31, 21.25, 13.40 and 13.39 mW over 2.0 ns
      - SS
-     - R25
+     - R31
 
 The shift windows come from gate-level shift runs of the routed netlists
 with their delays, an alternating fill and three random fills, each level
@@ -618,12 +615,12 @@ in capture) is compared with the top's own STA of the same mode and corner
 parasitics). They must agree within 5 ps or 1% of the slack, whichever is
 larger. The view's tables are interpolated in slew and load, and the
 wrapper sees each port's load through the view's pin capacitance, which
-moved a slack by up to 1.9 ps here. The 1% covers the setup slacks of about
+moved a slack by up to 3.0 ps here. The 1% covers the setup slacks of about
 6 ns. A port that is missing from a run, or has a slack in one run and none
 in the other, fails the check, as do a scan clock that is not a clock pin
 and a missing scan arc.
 
-.. list-table:: Read-back of the R22 layouts through the top's test-mode views
+.. list-table:: Read-back of the R31 layouts through the top's test-mode views
    :header-rows: 1
 
    * - mode
@@ -631,19 +628,19 @@ and a missing scan arc.
      - TT
      - FF
      - verdict
-   * - shift, 134 ports
-     - 1.90 ps (``scan_in[18]`` hold)
-     - 1.34 ps (``scan_in[18]`` hold)
-     - 1.01 ps (``scan_in[48]`` hold)
+   * - shift, 144 ports
+     - 3.00 ps (``scan_in[4]`` hold)
+     - 2.58 ps (``scan_in[40]`` hold)
+     - 2.30 ps (``scan_in[4]`` hold)
      - pass
-   * - capture, 135 ports
-     - 1.90 ps (``scan_in[18]`` hold)
-     - 1.34 ps (``scan_in[18]`` hold)
-     - 1.01 ps (``scan_in[48]`` hold)
+   * - capture, 145 ports
+     - 3.00 ps (``scan_in[4]`` hold)
+     - 2.58 ps (``scan_in[40]`` hold)
+     - 2.30 ps (``scan_in[4]`` hold)
      - pass
 
-The 16-carrier views read back within 3.01 ps
-(R25).
+The 16-carrier views read back within 3.10 ps
+(R31).
 
 The figures are the largest difference between the wrapper and the top's
 own run. With ``scan_en`` held at 1 in shift, an earlier version of the
@@ -746,8 +743,9 @@ The own clock-slew, shift-edge and flat timing checks must be run on the
 changed database too, because the router also moves neighbouring wires
 and clock trunks. A logic change is judged by the RTL check against the
 patched RTL, which must be synthesized for the equivalence check. Release
-1.5 uses no change. The stage is qualified by two change files on both
-tops (run record R29).
+1.6 uses no change. The stage is qualified by two change files on both
+tops of release 1.5 (run record R29, stage at ``bc08fff``), and was not run
+on release 1.6's tops.
 
 What the chip supplies
 ----------------------
@@ -771,12 +769,12 @@ What the chip supplies
 Open items
 ----------
 
-Nothing is open at the sign-off of release 1.5 (R29), in either build.
+Nothing is open at the sign-off of release 1.6 (R31), in either build.
 The known weaknesses are these:
 
-- Hold margins are thin, +2.0 ps inside the 32-carrier partition, +5.9 ps
-  at its top and +5.8 ps flat at FF in release 1.5, on top of the 8 ps hold
-  uncertainty. The layout stages repair hold to what sign-off needs, with
+- Hold margins are thin, +8.3 ps inside the 32-carrier partition, +6.2 ps
+  at its top and +6.1 ps flat at FF in release 1.6, and +2.8 ps inside the
+  16-carrier partition, on top of the 8 ps hold uncertainty. The layout stages repair hold to what sign-off needs, with
   no padding of their own.
 - No crosstalk delay or noise analysis was run on either level, and the
   layout tool's crosstalk repair was off, so the chip's signal-integrity
@@ -803,7 +801,7 @@ The known weaknesses are these:
   without renaming.
 - In the 16-carrier build the west column holds eight memories over one
   VSS bump of the planned 5 x 3 array, and the top's VSS drop at workload
-  is 1.80% against 2.0%.
+  is 1.89% against 2.0%.
 - A metal-only change rewires M1 wherever it connects a spare, and the
   router also moves neighbouring wires, so each change must be signed off
   and timed again as the integration notes above describe.

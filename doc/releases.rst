@@ -15,6 +15,51 @@ Figures that rest on the SRAMs' typical-only views (paths through a macro,
 macro power, the partition's views at the top, every drop figure) are
 estimates in every release.
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the RTL and lays both builds out again. It
+is the build of commit ``f2808db`` (run record R31): one clean checkout,
+with ``make signoff`` and ``make signoff LANES=1``, gave SIGNOFF PASS at
+``tracker``, ``chest``, ``tracker16`` and ``chest16``, and every own
+check, both sets of hand-off views and their read-back passed.
+``signoff run --release`` on that build gave SIGNOFF PASS at all four
+levels. The first build, at ``b1f5878`` (R30), failed the own feed-point
+check at both tops, because the dies had grown, and R31 carries the new
+feed points.
+
+What changed:
+
+- The skew buffer's write queue holds eight words, and the lane's room
+  falls once more than six words wait. With four words, partitions whose
+  symbols start at an offset from one another kept 2,560, 2,136 and 2,561
+  REs per 1000 cycles at offsets of 5, 52 and 125 cycles, because
+  ``smp_ready`` is the AND of the four lanes' room and their low phases
+  added up (design review R8). The bench run ``workload_offset`` now
+  measures 2,986, 2,985 and 2,985 at two lanes and 1,493 at one.
+- The top has 40 scan chains at two lanes and 43 at one, so the scan bus
+  is 72 and 75 bits wide, because the queues add 1,676 flops to the top
+  (design review J1).
+- Every functional assertion is armed once a reset has lasted eight
+  cycles, and ``test_mode`` disarms it until the next such reset, so no
+  assertion fails in shift, in capture or before the reset after a test
+  (design review J2, bench run ``scan_entry``).
+- The die is derived from the synthesized cells as before, and grew to
+  319.0 x 199.3 um (63,570 um2) and 262.2 x 164.2 um (43,047 um2) at one
+  lane, inside both die goals. The partitions are 96.2 x 76.7 um and
+  78.3 x 58.9 um.
+
+The RTL of the partition changed in its assertions only, but synthesis
+took another route through the same logic and gave 4 cells fewer at two
+lanes (R30). The routed netlists were not compared with release 1.5's,
+since the top's logic changed. Sign-off's RTL and equivalence checks
+prove each level's netlists against the RTL.
+
+The metal-only ECO stage stays in the tree, with its change files A and B
+and their sign-off configurations. They were qualified on release 1.5's
+bases (commit ``53d8278``, stage at ``bc08fff``, R29) and were not run on
+release 1.6's bases. Release 1.6 uses no change.
+
 Release 1.5
 -----------
 
@@ -352,7 +397,29 @@ Known weaknesses
 ----------------
 
 These are the weaknesses that we know of. The first group is new with
-release 1.5.
+release 1.6.
+
+- The standard-cell power at workload misses release 1.3's aim of the last
+  release's within 1% at both 32-carrier levels: the partition is 1.7%
+  and the top 2.8% above release 1.5 (R31). The top carries the larger
+  skew queues, and the partition's ECO added 116 cells where release
+  1.5's added one.
+- The bench measures full load at three offsets between the partitions
+  (5, 52 and 125 cycles). No run or proof covers every offset.
+- The 16-carrier top's VSS drop at workload is 1.89% against 2.0% (R31),
+  and the 16-carrier partition keeps +2.8 ps of hold at FF.
+- The die follows the synthesized cells, so an RTL change that grows a
+  level moves the bump array, and the feed points in the tops' sign-off
+  configurations must be written again from the floorplan's bump list.
+  Only the own feed-point check finds a stale one (R30), since sign-off's
+  drop check passed on the old points.
+- The partition's synthesized netlist differs from release 1.5's by four
+  cells, and the routed netlists of release 1.6 were not compared with
+  release 1.5's. Each is proved against the RTL by sign-off.
+- The metal-only changes A and B were qualified on release 1.5's bases
+  and were not run on release 1.6's.
+
+The weaknesses new with release 1.5:
 
 - The tops' spares come to about 2.7% of their routed cells against the
   plan's 1.5%, because their row area is strips round the partitions and

@@ -356,33 +356,33 @@ that carries 32 carriers.
 
    * - level
      - planned
-     - 32 carriers, after synthesis (R22)
-     - 32 carriers, routed (R22)
-     - 16 carriers, after synthesis (R23)
-     - 16 carriers, routed (R25)
+     - 32 carriers, after synthesis (R31)
+     - 32 carriers, routed (R31)
+     - 16 carriers, after synthesis (R31)
+     - 16 carriers, routed (R31)
    * - partition (each)
      - 26,000
-     - 18,058
-     - 20,036
+     - 18,054
+     - 20,308
      - 12,498
-     - 14,038
+     - 14,300
    * - top, own logic
      - 14,000
-     - 30,064
-     - 37,459
-     - 22,573
-     - 28,510
+     - 32,245
+     - 41,144
+     - 24,966
+     - 31,931
    * - all levels
      - 118,000
-     - 102,296
-     - 117,603
-     - 72,565
-     - 84,662
+     - 104,461
+     - 122,376
+     - 74,958
+     - 89,131
 
-Release 1.4's 32-carrier layout (R25) has 20,399 cells in each partition
-and 36,688 at the top, 118,284 in all. The sign-off limit on each level's
-cells is twice its planned size in the 32-carrier build. The 16-carrier
-limits are 25,000 cells for the partition and 46,000 for the top.
+The routed counts include the spare cells. The sign-off limit on each
+level's cells is twice its planned size in the 32-carrier build. The
+16-carrier limits are 25,000 cells for the partition and 46,000 for the
+top.
 
 Floorplan
 ---------
@@ -405,7 +405,8 @@ Strips are at least 12 um wide. The partitions take the rest of the die,
 in a 2x2 array with 10 um channels and a 4 um gap to the strips, all in
 R0: P0 north-west, P1 south-west, P2 north-east and P3 south-east. The
 plan solves for the die so that each partition also gets its cells and two
-macros at 54%. The figures of the current 32-carrier synthesis are:
+macros at 54%. The figures of the 32-carrier synthesis of release 1.6
+are:
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +414,11 @@ macros at 54%. The figures of the current 32-carrier synthesis are:
    * - item
      - size
    * - die
-     - 316.3 x 197.6 um (1.60:1, 62,520 um2, R22)
+     - 319.0 x 199.3 um (1.60:1, 63,570 um2, R31)
    * - partition
-     - 97.3 x 75.6 um
+     - 96.2 x 76.7 um
    * - west column
-     - 81.4 um
+     - 86.3 um
    * - channels
      - 10 um
 
@@ -438,8 +439,8 @@ Bumps and power grid
 
 The block is fed from one bump array at 50 um pitch. The floorplan places
 one bump in each 50 um square that the die holds, rounded, so the
-32-carrier die of 316.3 x 197.6 um carries 6 x 4 bumps, centred, with the
-first at (33.2, 23.8) um and nearest centres 50 um apart. VDD and VSS alternate as a
+32-carrier die of 319.0 x 199.3 um carries 6 x 4 bumps, centred, with the
+first at (34.5, 24.6) um and nearest centres 50 um apart. VDD and VSS alternate as a
 checkerboard (VDD where row plus column is even), so each rail has 12 bumps
 and neither loses a row. Same-rail bumps then sit 70.7 um apart on the
 diagonal, and each serves about 5,000 um2 of the die. The pads are 16 um
@@ -519,8 +520,9 @@ at least 1 um from each strap's edge to each partition's halo (1.08 um).
 The offset is the least one, in steps of 0.1 um over one pitch, that gives
 every such channel as many straps of each rail as any offset gives it.
 In the 32-carrier floorplan the central channel is 10 um wide, 7.86 um of
-it outside the halos, and the rule gives 1.3 um, which puts two straps of
-each rail in it. The M6 straps keep a fixed offset of 0.513 um.
+it outside the halos, and the rule gives 5.2 um in release 1.6 (R31),
+which puts two straps of each rail in it. The M6 straps keep a fixed
+offset of 0.513 um.
 
 The own summary check counts the M5 straps of each rail in each channel
 between partition columns and the M6 straps in each channel between
@@ -918,12 +920,12 @@ the layout, never at typed coordinates, and legalized with the design.
   reach, until all of it is within the reach. Row area that no free place
   reaches takes a group inside a pin strip.
 
-Count. The partitions' spares come to about 1.5% of their routed cells.
+Count. The partitions' spares come to about 1.3% of their routed cells.
 The top's row area is strips round the partitions and macros, and the
 reach alone takes about 45 groups there, so its spares come to about 2.7%
 of its routed cells, and about 1.7% of its cell area.
 
-.. list-table:: Spare groups by level (release 1.5, R29)
+.. list-table:: Spare groups by level (release 1.6, R31)
    :header-rows: 1
 
    * - level
@@ -933,22 +935,22 @@ of its routed cells, and about 1.7% of its cell area.
    * - ``tracker``
      - 17
      - 272
-     - 1.34% of 20,302
+     - 1.34% of 20,308
    * - ``chest``
-     - 65
-     - 1,040
-     - 2.73% of 38,045
+     - 69
+     - 1,104
+     - 2.68% of 41,144
    * - ``tracker16``
-     - 13
-     - 208
-     - 1.45% of 14,312
+     - 12
+     - 192
+     - 1.34% of 14,300
    * - ``chest16``
-     - 50
-     - 800
-     - 2.74% of 29,217
+     - 52
+     - 832
+     - 2.61% of 31,931
 
-The die and both die goals are unchanged, and utilization rises by the
-spares' area, which the floorplan check reports.
+The spares do not enter the die's derivation, and utilization rises by
+the spares' area, which the floorplan check reports.
 
 Placement and checks. Each spare is put on the free site nearest its
 place in its group and fixed (FIRM) before the design is legalized, so the
@@ -1006,7 +1008,9 @@ with 10 um channels and a 4 um gap to the strips. Each partition must then
 hold its cells and its two macros at 54% too, which gives 79.2 x 58.3 um
 for a partition and 57.5 um for the west column. At the first floorplan the
 derived outline becomes the die goal of the 16-carrier top's sign-off
-configuration, within 2% (41,425 to 43,116 um2).
+configuration, within 2% (41,425 to 43,116 um2). With the skew queue of
+release 1.6 the same derivation gives 262.2 x 164.2 um (43,047 um2, R31),
+inside the goal.
 
 Skew macros. Each skew buffer holds two macros at one address, the low
 64 bits of each word in one and the high 64 bits in the other. The two are
@@ -1063,10 +1067,10 @@ three straps of its net:
      - 11.76 mV
 
 Three pitches west is the most that leaves the west pads inside the die
-(5.8 um from its edge), so the array moves 16.2 um west and its first
-bump sits at (13.8, 31.3) um. Sign-off's drop at workload on that layout
-was VDD 1.16% and VSS 1.80%. The M5 offset follows from the channels by
-the rule of Bumps and power grid (2.4 um).
+(5.8 um from its edge), so the array moves 16.2 um west. In release 1.6 (R31) its first bump
+sits at (14.9, 32.1) um, sign-off's drop at workload is VDD 1.16% and
+VSS 1.89%, and the rule of Bumps and power grid gives an M5 offset of
+0.3 um.
 
 Views. The 16-carrier hand-off views carry the suffix 16 in their file
 names (``tracker16.lef``, ``chest16_slow.lib``, ``chest16.v``) and in the

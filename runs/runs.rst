@@ -304,3 +304,23 @@ Runs
      - 0
      - 2,983 / 7,163; 2,079 / 5,575
      - ``r29_release_1_5.rst``
+   * - R30
+     - all four
+     - release 1.6's first build at ``b1f5878``; SIGNOFF PASS at all four levels, the own feed-point check failed at both tops (the dies grew with the top's synthesis and the sign-off configurations held the old feed points)
+     - +28.3 (tracker), +33.8 (chest), +22.0 (flat); +27.4 (tracker16), +38.4 (chest16), +22.0 (flat 16)
+     - 0
+     - +8.3, +6.2, +6.1 (flat); +2.8, +5.6, +5.6 (flat 16)
+     - 0
+     - 0
+     - 2,988 / 7,951; 2,080 / 6,324
+     - ``r30_release_1_6_first.rst``
+   * - R31
+     - all four
+     - release 1.6 at ``f2808db``: make signoff of both builds from one clean checkout, SIGNOFF PASS at all four levels, every own check and both sets of views passing, release runs passing; the layouts of R30 with the new feed points
+     - +28.3 (tracker), +33.8 (chest), +22.0 (flat); +27.4 (tracker16), +38.4 (chest16), +22.0 (flat 16)
+     - 0
+     - +8.3, +6.2, +6.1 (flat); +2.8, +5.6, +5.6 (flat 16)
+     - 0
+     - 0
+     - 2,988 / 7,951; 2,080 / 6,324
+     - ``r31_release_1_6.rst``
