@@ -13,7 +13,7 @@ column and two 256x64 in each partition.
 A second product, the 16-carrier build (levels ``chest16`` and
 ``tracker16``), comes from the same sources with one antenna lane. It has
 the same ports, clocks, modes and budgets, and only ``scan_in`` and
-``scan_out`` are wider by two bits. Its die is 262.2 x 164.2 um
+``scan_out`` are wider by three bits. Its die is 262.2 x 164.2 um
 (43,047 um2) with 89,131 standard cells
 (R31) and 16 memories of 128x64: two for each skew buffer, stacked
 in the west column, and two in each partition. Where the two builds

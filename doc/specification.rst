@@ -992,8 +992,8 @@ figures set the two builds apart:
      - 2980 REs per 1000 cycles
      - 1490 REs per 1000 cycles
    * - scan chains, partition and top
-     - 8 and 35
-     - 8 and 37
+     - 8 and 40
+     - 8 and 43
 
 Its size, floorplan and grid are derived from its own synthesis and power,
 in the same way as the 32-carrier figures, before its floorplan is frozen.
